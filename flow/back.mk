@@ -25,7 +25,7 @@ $(STAGES)/4_1_cts.odb: $(HASHES)/cts
 	$(call run_stage,cts)
 
 # Global and detailed routing, with the parasitics for the ECO
-$(HASHES)/route: $(STAGES)/4_1_cts.odb $(ROOT)/flow/route.tcl $(REPORT) $(COMMON) $(SDC) $(SHIFT_SDC) FORCE
+$(HASHES)/route: $(STAGES)/4_1_cts.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/hold_buffers.tcl $(REPORT) $(COMMON) $(SDC) $(SHIFT_SDC) FORCE
 	$(call update_hash,$(MAX_UTILIZATION))
 
 $(STAGES)/5_1_route.odb: $(HASHES)/route
@@ -35,7 +35,7 @@ $(STAGES)/5_1_route_slack.tcl: $(STAGES)/5_1_route.odb
 
 # Last repairs on the routed database
 $(HASHES)/eco: $(STAGES)/5_1_route.odb $(STAGES)/5_1_route_slack.tcl \
-               $(ROOT)/flow/eco.tcl $(REPORT) $(COMMON) $(SDC) $(SHIFT_SDC) FORCE
+               $(ROOT)/flow/eco.tcl $(ROOT)/flow/hold_buffers.tcl $(REPORT) $(COMMON) $(SDC) $(SHIFT_SDC) FORCE
 	$(call update_hash,$(MAX_UTILIZATION))
 
 $(STAGES)/6_1_eco.odb: $(HASHES)/eco

@@ -239,6 +239,38 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 
+# Give the sinks that lie far from their tree buffer a buffer of their own, one each side of
+# it. Where a clock gate's registers sit in two places, the tree left leaf nets up to 95 um
+# long, and the far registers saw a clock slew near 170 ps.
+set far_limit [expr {40.0 * [dbu]}]
+set near 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [output_net $inst]
+  lassign [centre $inst] driver_x driver_y
+  set sides {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [centre [$iterm getInst]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      dict lappend sides [expr {$x < $driver_x ? "west" : "east"}] $iterm
+    }
+  }
+  dict for {side sinks} $sides {
+    lassign [centre_of $sinks] x y
+    set buffer [add_clock_buffer clk_near_[incr near] BUFx4_ASAP7_75t_L $x $y $net]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect [output_net $buffer]
+    }
+  }
+}
+puts "Buffers beside far clock sinks: $near"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

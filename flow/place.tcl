@@ -17,9 +17,12 @@ global_placement -timing_driven -density 0.62
 # Stitch the scan chains by location
 source flow/scan_chains.tcl
 
-# Buffer the ports and repair slew, capacitance and fanout
+# Buffer the ports and repair slew, capacitance and fanout. Free scan_en for it, since both
+# commands skip a net held by case analysis, and scan_en reaches every scan flop and clock gate.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/report.tcl
+source flow/hold_buffers.tcl
 set start [clock seconds]
 read_db $stage_dir/4_1_cts.odb
 read_corners
@@ -42,14 +43,20 @@ estimate_parasitics -global_routing
 report_figures groute
 
 # Repair on the global routes and reroute what moved
+unset_case_analysis [get_ports scan_en]
 repair_design -max_utilization $max_utilization
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -max_utilization $max_utilization
 repair_timing -hold -hold_margin 10 -max_utilization $max_utilization
 read_sdc constraints/shift.sdc
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10 -max_utilization $max_utilization
 read_sdc constraints/func.sdc
+estimate_parasitics -global_routing
 global_route -start_incremental
+
+# Buffer the hold endpoints on the sliced data nets, which repair_timing leaves as dont_touch
+insert_hold_buffers 10.0 1 route_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
