@@ -53,6 +53,13 @@ proc set_max_transition {args} {
 }
 set ::clock_tree_built 1
 read_sdc $sdc
+
+# Free scan_en for the arrivals in shift. OpenSTA passes no rising edge through a clock gate
+# whose SE is held at 1, which would leave every gated register without an arrival, and the
+# gate's delay does not depend on its enables.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set block [ord::get_db_block]
 set failures {}
 

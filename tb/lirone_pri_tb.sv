@@ -41,6 +41,7 @@ module lirone_pri_tb;
   logic                ahb_hreadyout;
   logic [31:0]         ahb_hrdata;
   logic                ahb_hresp;
+  logic [15:0]         scan_in = 16'd0;
   logic [15:0]         scan_out;
 
   lirone_pri dut (
@@ -69,9 +70,13 @@ module lirone_pri_tb;
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .scan_in       (16'd0),
+    .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
+
+  // Toggle the scan inputs at random. With scan_en low they must carry no data into the design,
+  // which the functional mode's multicycle paths from scan_in rest on.
+  always @(negedge clk) scan_in <= 16'($urandom);
 
   // Interconnect with this slave alone
   assign ahb_hready = hresetn ? ahb_hreadyout : 1'b1;
