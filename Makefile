@@ -47,12 +47,13 @@ handoff: finish views
 signoff: handoff checks scan xprop
 	signoff run $(CONFIG)
 
-# Layout picture of the placed database for the README
+# Layout picture of the final database for the README, with the fillers left out
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
-image: $(STAGES)/3_3_place.odb
+image: $(FINAL)/$(DESIGN).odb
 	mkdir -p build/image
-	echo 'read_db $(STAGES)/3_3_place.odb' > build/image/def.tcl
-	echo 'write_def build/image/place.def' >> build/image/def.tcl
+	echo 'read_db $(FINAL)/$(DESIGN).odb' > build/image/def.tcl
+	echo 'remove_fillers' >> build/image/def.tcl
+	echo 'write_def build/image/final.def' >> build/image/def.tcl
 	openroad -no_init -exit build/image/def.tcl
-	klayout -zz -r scripts/layout_image.py -rd layout=build/image/place.def -rd image=doc/layout.png \
+	klayout -zz -r scripts/layout_image.py -rd layout=build/image/final.def -rd image=doc/layout.png \
 	  -rd lefs="$(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_64x64.lef"

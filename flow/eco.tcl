@@ -1,4 +1,4 @@
-# lirone_pri hold ECO on the routed design
+# lirone_pri timing ECO on the routed design
 
 source flow/common.tcl
 source flow/report.tcl
@@ -15,74 +15,183 @@ read_spef -corner fast $stage_dir/5_1_route_fast.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 report_figures eco_extracted
-foreach corner {slow fast} {
-  if {[sta::worst_slack_scene $corner max] < 0} {
-    error "setup fails at the $corner corner on the routed design, which a hold ECO cannot mend"
-  }
-}
 
-# Record the placement before the changes
+# Record each cell's footprint and place before the changes. A swap between flavors keeps
+# the footprint.
+proc footprint {inst} {
+  return [list [string map {_ASAP7_75t_SL _ASAP7_75t_L} [[$inst getMaster] getName]] [$inst getLocation]]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before $inst [footprint $inst]
 }
 
-# Buffer every hold endpoint below 2 ps. Sign-off reads the same extraction, and the routing
-# stage has already buffered to 10 ps on its estimates.
-remove_fillers
-global_route -start_incremental
-set added [insert_hold_buffers 2.0 0 eco_hold]
-puts "FIGURE eco hold buffers $added"
-if {!$added} {
-  puts "Nothing to mend: the routed database passes on as it is"
-  file copy -force $stage_dir/5_1_route.odb $stage_dir/6_1_eco.odb
-  puts [format "FIGURE eco runtime %d s" [expr {[clock seconds] - $start}]]
-  exit
-}
-
-# Legalize with every unchanged cell locked, so that only the new cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before $inst] && [$inst getPlacementStatus] eq "PLACED" &&
-      [dict get $before $inst] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# SLVT twin of an LVT cell, or NULL
+proc slvt_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_L $name]} {
+    return NULL
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  return [[ord::get_db] findMaster [string range $name 0 end-1]SL]
 }
 
-# Take the wires off every net whose pins were added or moved, and route them again
-set touched {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before $inst] || [dict get $before $inst] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched $net 1
+# Cells that drive a pin on a reported path, read from the report
+proc path_cells {args} {
+  global report_dir
+  set file $report_dir/eco_path.txt
+  report_checks {*}$args -format full > $file
+  set cells {}
+  foreach line [split [exec cat $file] "\n"] {
+    if {[regexp {^\s*-?[0-9.]+\s+-?[0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\(} $line -> name pin]} {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {\[ \\[ \] \\]} $name]]
+      }
+      if {$inst ne "NULL" && [[$inst findITerm $pin] isOutputSignal]} {
+        lappend cells $inst
       }
     }
   }
+  return $cells
 }
-foreach net [dict keys $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+# Mend setup by swapping the logic on the worst path to SLVT, path by path. A swap between
+# flavors keeps the footprint and the pins, so the routes stay as they are. Registers and
+# clock cells keep LVT.
+set setup_target 2.0
+set swapped 0
+for {set round 0} {$round < 40} {incr round} {
+  if {[sta::worst_slack_scene slow max] * 1e12 >= $setup_target} {
+    break
+  }
+  set changed 0
+  foreach inst [path_cells -path_delay max -corner slow] {
+    set master [slvt_master $inst]
+    if {$master eq "NULL" || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] || [string match clk* [$inst getName]]} {
+      continue
+    }
+    $inst swapMaster $master
+    incr changed
+  }
+  if {!$changed} {
+    puts "No LVT logic is left on the worst setup path"
+    break
+  }
+  incr swapped $changed
+}
+puts "FIGURE eco setup swaps $swapped"
+puts [format "Worst setup slack at SS after the swaps: %.1f ps" [expr {[sta::worst_slack_scene slow max] * 1e12}]]
+
+# Clock a register file earlier where hold misses at its data pins, by swapping the buffer
+# that hangs it on the trunk to SLVT. The sliced data nets may take no delay cell.
+foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+  set iterm [sta::sta_to_db_pin [$path_end pin]]
+  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set driver [[[[$iterm getInst] findITerm wclk] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [slvt_master $inst]
+  if {[string match clk_macro_* [$inst getName]] && $master ne "NULL"} {
+    $inst swapMaster $master
+    puts [format "Swapped %s to %s for a hold miss of %.1f ps at %s" [$inst getName] [$master getName] \
+      [expr {[$path_end slack] * 1e12}] [get_full_name [$path_end pin]]]
   }
 }
-puts "Nets routed again: [dict size $touched]"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -droute_end_iter 20 \
-  -verbose 1
-set violations 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set violations [regexp -all -line {^\s*violation type} [exec cat $report_dir/eco_drc.rpt]]
+report_figures eco_swapped
+
+remove_fillers
+global_route -start_incremental
+
+# Mend slew over the Liberty limit with a buffer beside the late pins of each net. Extraction
+# put two clock-gate SE pins of the scan_en tree at 342 ps, at the far end of a long wire,
+# which the estimates had kept under 320 ps. repair_design takes no extracted parasitics
+# (EST-0027).
+report_check_types -max_slew -violators > $report_dir/eco_slew.txt
+set late {}
+foreach line [split [exec cat $report_dir/eco_slew.txt] "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    set iterm [expr {$pin eq "" ? "NULL" : [sta::sta_to_db_pin $pin]}]
+    if {$iterm ne "NULL" && [$iterm isInputSignal] && ![[$iterm getNet] isDoNotTouch]} {
+      dict lappend late [$iterm getNet] $iterm
+    }
+  }
 }
-puts "FIGURE eco droute violations $violations"
-check_antennas
+set slew_buffers 0
+dict for {net iterms} $late {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set x [expr {$x + [[$iterm getBBox] xMin] / double([dbu]) / [llength $iterms]}]
+    set y [expr {$y + [[$iterm getBBox] yMin] / double([dbu]) / [llength $iterms]}]
+  }
+  set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name eco_slew_[incr slew_buffers] \
+    -net_name eco_slew_net_$slew_buffers -location [list $x $y]
+  puts "Buffered [llength $iterms] pins of [$net getName] for slew"
+}
+puts "FIGURE eco slew buffers $slew_buffers"
+
+# Buffer every hold endpoint below 2 ps. Sign-off reads the same extraction, and the routing
+# stage has already buffered to 10 ps on its estimates.
+set added [insert_hold_buffers 2.0 0 eco_hold]
+puts "FIGURE eco hold buffers $added"
+set changed {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before $inst] || [dict get $before $inst] ne [footprint $inst]} {
+    lappend changed $inst
+  }
+}
+puts "Cells added, resized or moved: [llength $changed]"
+
+# Route again only where cells were added, resized or moved
+if {[llength $changed]} {
+
+  # Legalize with every unchanged cell locked, so that only the new cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before $inst] && [$inst getPlacementStatus] eq "PLACED" &&
+        [dict get $before $inst] eq [footprint $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Take the wires off every signal net and route the whole block again on the kept guides.
+  # Routing only the changed nets and their neighbours stopped twice with DRT-1231 on an
+  # untouched scan-enable pin far from any change.
+  set touched {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set touched $net 1
+    }
+  }
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Nets routed again: [dict size $touched]"
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  detailed_route \
+    -output_drc $report_dir/eco_drc.rpt \
+    -droute_end_iter 10 \
+    -verbose 1
+  set violations 0
+  if {[file exists $report_dir/eco_drc.rpt]} {
+    set violations [regexp -all -line {^\s*violation type} [exec cat $report_dir/eco_drc.rpt]]
+  }
+  puts "FIGURE eco droute violations $violations"
+  check_antennas
+}
 
 # Fill every row again
 set fill {}

@@ -98,8 +98,30 @@ foreach bank [macros_of fakeregfile_128x64] {
   set bank_at($lane,$side) $bank
 }
 
+# Whether a hold buffer starts a chain of hold buffers that ends at one scan flop's SI
+proc hold_chain_to_scan_input {inst} {
+  while {[regexp {^(route|eco)_hold_[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return 0
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "SI" && [string match SDF* [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Check each read and write-back register's net to its bank pin: the pin, the register,
-# at most the next scan flop's SI, and under 20 um of routed wire
+# at most the next scan flop's SI or a chain of hold buffers in front of it, and under 20 um
+# of routed wire
 set lengths {}
 dict for {key inst} $now {
   lassign $key lane register bit
@@ -126,6 +148,9 @@ dict for {key inst} $now {
       continue
     }
     if {$other_pin eq "SI" && [string match SDF* [[$other getMaster] getName]] && [incr scan_inputs] == 1} {
+      continue
+    }
+    if {$other_pin eq "A" && [hold_chain_to_scan_input $other] && [incr scan_inputs] == 1} {
       continue
     }
     lappend offenders "[plain_name $other]/$other_pin ([[$other getMaster] getName]) sits on the net of $name/$term"

@@ -17,6 +17,8 @@ set cells 0
 set slvt 0
 set lvt 0
 set other 0
+set slvt_registers 0
+set slvt_clock_cells 0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -37,6 +39,12 @@ foreach inst [$block getInsts] {
   incr cells
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt
+    if {[regexp {^(SDF|DFF|ICG)} $name]} {
+      incr slvt_registers
+    }
+    if {[regexp {^clk} [$inst getName]]} {
+      incr slvt_clock_cells
+    }
   } elseif {[string match *_ASAP7_75t_L $name]} {
     incr lvt
   } else {
@@ -50,6 +58,7 @@ set share [expr {100.0 * $slvt / $cells}]
 set core [$block getCoreArea]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * [$core dy] / $um2)}]
 puts [format "Cells %d: LVT %d, SLVT %d (%.2f %%, limit %.1f %%), other %d" $cells $lvt $slvt $share $slvt_limit $other]
+puts "SLVT registers and clock gates: $slvt_registers; SLVT clock-tree buffers: $slvt_clock_cells"
 puts [format "Utilization %.2f %% (cells and taps %.1f um2, macros %.1f um2), limit %.1f %%" \
   $utilization $cell_area $macro_area $utilization_limit]
 
