@@ -9,11 +9,11 @@ were kept, and the architecture was changed for each. Rows R1 to R14 come from t
 to R19 come from a second review of the corrected architecture. A later change to the architecture gets the
 same review and adds its rows here.
 
-The bench runs in the last column all pass on the RTL (``signoff run --only design,bench``), and on the
-synthesized netlist (``gatesim``). The entries that name layout checks (slack, crossings on the final
-netlist, ``scripts/check_slices.tcl``) wait for a routed database; crossings and structure pass on the placed
-netlist. The bench runs are described in lirone-PRI specification, Verification, and the sign-off checks are
-those of ``signoff run``.
+The bench runs in the last column all pass on the RTL and on the synthesized and final netlists
+(``gatesim``), and the layout checks that the rows name (slack, crossings on the final netlist,
+``scripts/check_slices.tcl``) were run on the final database of run 06 (``runs/r06_signoff.rst``). The bench
+runs are described in lirone-PRI specification, Verification, and the sign-off checks are those of
+``signoff run``.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,8 @@ those of ``signoff run``.
        made it 18 to 26 um long against the 20 um rule.
      - Medium
      - Forwarding and history take a copy from the accumulate register, so the write-back register drives
-       only its pin and the adjacent scan input. The check measures the whole net.
+       only its pin and the adjacent scan input, or the hold buffer placed at that input. The check measures
+       the whole net.
      - ``scripts/check_slices.tcl``
    * - R12
      - A 14 um slice channel needed 101 to 117% of its row length for the sliced registers, the loop and the

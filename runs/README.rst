@@ -90,3 +90,30 @@ something is in this folder.
      - 0
      -
      - r05_routing.rst
+   * - 06a
+     - whole sign-off run of run 05c's routed database, no ECO
+     - +0.7
+     - 0
+     - -14.0
+     - 0
+     - 0
+     - 49,710 cells, 61.8 %
+     - r06_signoff.rst
+   * - 06b
+     - placement to detailed route with the fixes of 06a; whole sign-off run, no ECO
+     - -3.8
+     - -7.8
+     - -9.4
+     - 0
+     - 0
+     - 50,325 cells, 62.4 %
+     - r06_signoff.rst
+   * - 06c
+     - ECO (setup swaps, register-file lead, slew, hold) and whole reroute; whole sign-off run, SIGNOFF PASS
+     - +10.7
+     - 0
+     - +1.4 (FF), +2.6 (SS)
+     - 0
+     - 0
+     - 50,339 cells, 62.4 %
+     - r06_signoff.rst
