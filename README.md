@@ -47,8 +47,8 @@ given for the worse of the two modes, `func` and `shift`, at each corner: SS (0.
 **SIGNOFF PASS** (run 06c): all 28 applicable checks of `signoff run signoff/lirone_pri.toml` pass in both
 modes at every corner, and `runs/signoff.csv` holds its figures. No item is pending.
 
-RTL freeze is declared. The RTL stands as at commit `3fecb14`, and from now on a change to it needs a reason
-from a sign-off report, a review row or a failing test (lirone-PRI specification, RTL freeze).
+RTL freeze is declared. The RTL has stood unchanged since commit `3fecb14`, and from now on a change to it
+needs a reason from a sign-off report, a review row or a failing test (lirone-PRI specification, RTL freeze).
 
 Closed:
 
