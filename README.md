@@ -63,7 +63,7 @@ Closed:
   database and on a database with a stray buffer on a bank net), the clock check (seen to fail on run 06b's
   database, where lane 2's bank B leads by 32.6 ps at FF), the Vt and utilization check (seen to fail with
   its limit lowered to 60 %), the floorplan and scan check, the scan shift simulation and the four-state run.
-- CI (`.ci/run`, which calls `make ci`) passes on a clean checkout with an empty HOME.
+- CI (`.ci/run`, which calls `make ci`) passes on a clean checkout of `d6bddd8` with an empty HOME, in 14 min 06 s.
 
 Open:
 
@@ -83,7 +83,7 @@ Open:
 - DRC ran on the sign-off command's sample of 36 of 174 windows; power and IR drop of the register files are
   estimates (4 mW each and their typical-only Liberty).
 - The east end of lane 3's column, about 21 um, is empty.
-- CI takes about 19 minutes, most of it placement.
+- CI takes about 14 minutes, most of it placement.
 
 ## Building and testing
 
