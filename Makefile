@@ -44,8 +44,9 @@ ci: golden test xprop place early check-floorplan
 
 handoff: finish views
 
-signoff: handoff checks scan xprop
-	signoff run $(CONFIG)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+signoff: handoff checks check-floorplan scan xprop
+	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS)
 
 # Layout picture of the final database for the README, with the fillers left out
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef

@@ -1,6 +1,6 @@
 # lirone_pri flow settings
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library_dir $platform/lib/NLDM
@@ -8,6 +8,12 @@ set netlist build/flow/results/asap7/lirone_pri/base/1_synth.v
 set stage_dir build/flow/stages
 set report_dir build/flow/reports/stages
 file mkdir $stage_dir $report_dir
+
+# Outline fixed at RTL freeze, in um. The core margin is a whole number of rows and of M4
+# tracks, so that the banks on the south core edge have their pins on track.
+set die_width 288.900
+set die_height 57.780
+set core_margin 2.16
 
 # Keep-out around each register file, in um
 set macro_halo_x 1.08

@@ -218,24 +218,29 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Hang each column's register files on its repeater, through a buffer beside their clock pins
+# Hang each register file on its column's repeater, through a buffer of its own beside its
+# clock pins, so that each can be set ahead of its own slice registers
+set macro_drivers {}
 for {set column 0} {$column < $columns} {incr column} {
-  set pins {}
-  set x 0.0
-  set y 0.0
   foreach macro [macros_in $column] {
-    foreach pin {rclk wclk} {
-      lappend pins [$macro findITerm $pin]
+    set pins [list [$macro findITerm rclk] [$macro findITerm wclk]]
+    set x 0.0
+    set y 0.0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $pins]}]
+      set y [expr {$y + $pin_y / [llength $pins]}]
     }
-  }
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x / [llength $pins]}]
-    set y [expr {$y + $pin_y / [llength $pins]}]
-  }
-  set driver($column) [add_clock_buffer clk_macro_$column $trunk_cell $x $y $hang($column)]
-  foreach iterm $pins {
-    $iterm connect [output_net $driver($column)]
+    if {[[$macro getMaster] getName] eq "fakeregfile_64x64"} {
+      set suffix table
+    } else {
+      set suffix [join [bank_of $macro] ""]
+    }
+    set driver [add_clock_buffer clk_macro_$suffix $trunk_cell $x $y $hang($column)]
+    foreach iterm $pins {
+      $iterm connect [output_net $driver]
+    }
+    dict set macro_drivers $driver $macro
   }
 }
 
@@ -301,9 +306,34 @@ foreach pin [register_clock_pins clk] {
     dict lappend branch_pins $branch $pin
   }
 }
-for {set column 0} {$column < $columns} {incr column} {
-  dict set branch_pins $driver($column) [concat {*}[lmap macro [macros_in $column] {
-    list [sta_pin $macro rclk] [sta_pin $macro wclk]}]]
+dict for {driver macro} $macro_drivers {
+  dict set branch_pins $driver [list [sta_pin $macro rclk] [sta_pin $macro wclk]]
+}
+
+# Slice registers of each bank, found by their nets to its data pins
+proc slice_registers {bank} {
+  set found {}
+  foreach iterm [$bank getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {(![string match {rdata_out*} $pin] && ![string match {wdata_in*} $pin]) || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $bank && [[$other getMTerm] getName] in {D QN}} {
+        dict set found [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Clock pins of the registers on each bank's data pins
+set slice_pins {}
+dict for {driver macro} $macro_drivers {
+  if {[[$macro getMaster] getName] eq "fakeregfile_128x64"} {
+    dict set slice_pins $driver [lmap inst [slice_registers $macro] {sta_pin $inst CLK}]
+  }
 }
 
 # Input pin in front of which a branch takes its delay
@@ -327,15 +357,17 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Balance every branch to the latest one, and the register files to 50 ps ahead of it at
-# FF. That keeps their lead over the sliced registers above 35 ps, so that the sliced data
-# nets, which may take no cell, need no hold buffer. Each step is one delay buffer, weighed
-# at both corners and measured from the round before; chains grow from below.
+# Balance every branch to the latest one. Set each bank 55 ps ahead of the earliest of its
+# own slice registers at FF, and the model table 50 ps ahead of the latest branch. The lead
+# keeps hold on the sliced data nets, which may take no cell, and routing took up to 4 ps of
+# it. Each step is one delay buffer, weighed at both corners and measured from the round
+# before; chains grow from below.
 set macro_lead 50.0
+set bank_lead 55.0
 set step(slow) 20.0
 set step(fast) 12.0
 for {set round 0} {$round < 6} {incr round} {
-  set arrivals [clock_arrivals [concat {*}[dict values $branch_pins]]]
+  set arrivals [clock_arrivals [concat {*}[dict values $branch_pins] {*}[dict values $slice_pins]]]
   foreach corner {slow fast} {
     set latest($corner) -1e9
     dict for {branch pins} $branch_pins {
@@ -357,7 +389,10 @@ for {set round 0} {$round < 6} {incr round} {
       set before($branch,$corner) $arrival($branch,$corner)
     }
     set added($branch) 0
-    if {[string match clk_macro_* [$branch getName]]} {
+    if {[dict exists $slice_pins $branch]} {
+      set earliest [tcl::mathfunc::min {*}[lmap pin [dict get $slice_pins $branch] {dict get $arrivals $pin fast}]]
+      set units [expr {($earliest - $bank_lead - $arrival($branch,fast)) / $step(fast)}]
+    } elseif {[string match clk_macro_* [$branch getName]]} {
       set units [expr {($latest(fast) - $macro_lead - $arrival($branch,fast)) / $step(fast)}]
     } else {
       set units [expr {(($latest(slow) - $arrival($branch,slow)) / $step(slow) + \
@@ -389,35 +424,37 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 
-# Slice registers of each bank, found by their nets to its data pins
-proc slice_registers {bank} {
+# Registers that launch into or capture from the model table's data pins
+proc table_registers {table} {
+  set name [$table getName]
   set found {}
-  foreach iterm [$bank getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {(![string match {rdata_out*} $pin] && ![string match {wdata_in*} $pin]) || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach other [[$iterm getNet] getITerms] {
-      set inst [$other getInst]
-      if {$inst ne $bank && [[$other getMTerm] getName] in {D QN}} {
-        dict set found [$inst getName] $inst
-      }
+  foreach inst [concat \
+      [get_fanin -to [get_pins "$name/wdata_in*"] -startpoints_only -flat -only_cells] \
+      [get_fanout -from [get_pins "$name/rdata_out*"] -endpoints_only -flat -only_cells]] {
+    set inst [sta::sta_to_db_inst $inst]
+    if {$inst ne $table} {
+      dict set found [$inst getName] $inst
     }
   }
   return [dict values $found]
 }
 
-# Report the lead of each bank over its slice registers and the port registers of each column
-foreach bank $banks {
-  set macro_pins [list [sta_pin $bank rclk] [sta_pin $bank wclk]]
-  set register_pins [lmap inst [slice_registers $bank] {sta_pin $inst CLK}]
+# Report the lead of each register file over the registers on its data pins, and the port
+# registers of each column
+foreach macro [concat $table $banks] {
+  set macro_pins [list [sta_pin $macro rclk] [sta_pin $macro wclk]]
+  if {$macro eq $table} {
+    set register_pins [lmap inst [table_registers $macro] {sta_pin $inst CLK}]
+  } else {
+    set register_pins [lmap inst [slice_registers $macro] {sta_pin $inst CLK}]
+  }
   set arrivals [clock_arrivals [concat $macro_pins $register_pins]]
   foreach corner {slow fast} {
     set macro_time [tcl::mathfunc::max {*}[lmap pin $macro_pins {dict get $arrivals $pin $corner}]]
     set register_time [tcl::mathfunc::min {*}[lmap pin $register_pins {dict get $arrivals $pin $corner}]]
     set lead($corner) [expr {$register_time - $macro_time}]
   }
-  puts [format "FIGURE cts lead %s at FF %.1f ps, at SS %.1f ps" [plain_name $bank] $lead(fast) $lead(slow)]
+  puts [format "FIGURE cts lead %s at FF %.1f ps, at SS %.1f ps" [plain_name $macro] $lead(fast) $lead(slow)]
 }
 
 set registers {}

@@ -165,13 +165,15 @@ if {[llength $changed]} {
     $inst setPlacementStatus PLACED
   }
 
-  # Take the wires off every signal net and route the whole block again on the kept guides.
-  # Routing only the changed nets and their neighbours stopped twice with DRT-1231 on an
-  # untouched scan-enable pin far from any change.
+  # Take the wires off the nets of the changed cells and route them again. Elsewhere the
+  # routes stay as they are.
   set touched {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set touched $net 1
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net 1
+      }
     }
   }
   foreach net [dict keys $touched] {
@@ -181,10 +183,59 @@ if {[llength $changed]} {
   }
   puts "Nets routed again: [dict size $touched]"
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-  detailed_route \
-    -output_drc $report_dir/eco_drc.rpt \
-    -droute_end_iter 10 \
-    -verbose 1
+
+  # Route, and where the router stops with DRT-1231 on a pin left without an access point by
+  # the routes kept around it, take the wires off every net of that cell and of the cells
+  # beside it, and route again. After three such stops the whole block is routed again on
+  # its guides.
+  set reach [expr {round(2.0 * [dbu])}]
+  set routed 0
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {$attempt == 4} {
+      puts "Routing every signal net again on its guides"
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    set log $report_dir/eco_droute_$attempt.log
+    if {![catch {tee -file $log {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 10 -verbose 1}} message]} {
+      set routed 1
+      break
+    }
+    set blocked [regexp -all -inline {Pin (\S+)/\S+ does not have access point} [exec cat $log]]
+    if {![string match *DRT-1231* $message] || ![llength $blocked]} {
+      error "detailed routing stopped: $message"
+    }
+    set freed 0
+    foreach {match name} $blocked {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "no cell $name for the pin that DRT-1231 named"
+      }
+      set box [$inst getBBox]
+      foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+            [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr freed
+          }
+        }
+      }
+      puts "DRT-1231 at $name: took the wires off $freed nets around it"
+    }
+  }
+  if {!$routed} {
+    error "detailed routing stopped with DRT-1231 on every attempt"
+  }
+  puts "FIGURE eco droute attempts $attempt"
   set violations 0
   if {[file exists $report_dir/eco_drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type} [exec cat $report_dir/eco_drc.rpt]]

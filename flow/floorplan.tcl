@@ -57,30 +57,18 @@ puts $report [format "macros           %6d, %.1f um2" $count(macro) $macro_area]
 close $report
 puts [exec cat $report_dir/synth.txt]
 
-# Size a 5:1 outline for 54% of cells and macros over the core
-set utilization 0.54
-set aspect 5.0
-set row_height 0.27
-
-# The margin is a whole number of rows and of M4 tracks, so that the banks on the
-# south core edge have their pins on track
-set margin 2.16
-
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {2.0 * $margin * ($aspect + 1.0)}]
-set height [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect * (4.0 * $margin * $margin - $core_target))) / (2.0 * $aspect)}]
-set rows [expr {int(round(($height - 2.0 * $margin) / $row_height))}]
-set die_height [expr {$rows * $row_height + 2.0 * $margin}]
-set die_width [expr {$aspect * $die_height}]
-set core_width [expr {$die_width - 2.0 * $margin}]
-set core_height [expr {$die_height - 2.0 * $margin}]
-puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, %d rows, utilization %.1f %%" \
-  $die_width $die_height $core_width $core_height $rows \
+# Take the outline fixed at RTL freeze. It was sized once from the synthesized area for a
+# 5:1 strip at 54% starting utilization (lirone-PRI specification, Sizes and margins), and
+# a new synthesis must not move it.
+set core_width [expr {$die_width - 2.0 * $core_margin}]
+set core_height [expr {$die_height - 2.0 * $core_margin}]
+puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, %d rows, starting utilization %.1f %%" \
+  $die_width $die_height $core_width $core_height [expr {int(round($core_height / 0.27))}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
   -site asap7sc7p5t
 
 # Make routing tracks

@@ -154,6 +154,57 @@ dict for {lane sides} $banks {
 }
 puts "Placed and fixed $placed sliced registers"
 
+# Index each lane's broadcast receivers by register and bit
+set pattern {^u_lane\[(\d+)\]\.u_lane\.(phi_e2_q|delta_e2_q|op_e2_q|tag_e2_q|bank_e2_q)(?:\[(\d+)\])?\$}
+set receivers {}
+foreach inst [$block getInsts] {
+  if {[regexp $pattern [plain_name $inst] -> lane register bit]} {
+    dict set receivers $lane $register [expr {$bit eq "" ? 0 : $bit}] $inst
+  }
+}
+
+# Stand the receivers in the band above the banks, over the middle of the channel. Left
+# free, the placer pulled every lane's phase words and phase accumulator toward the model
+# unit, up to 130 um west of their lane, and the lane's clock gates then drove registers
+# at both ends of the strip. Phase and increment go in bit order, low half eastward and
+# high half back westward above it, so that the accumulator's carry runs along the rows.
+set pitch [expr {round(1.62 * $um)}]
+set received 0
+dict for {lane sides} $banks {
+  set west [[dict get $sides b] getBBox]
+  set east [[dict get $sides a] getBBox]
+  set middle [expr {([$west xMax] + [$east xMin]) / 2}]
+  set band [row_of [expr {[$east yMax] + round(8.0 * $um)}]]
+  set start [expr {$middle - 8 * $pitch}]
+  set registers [dict get $receivers $lane]
+  foreach {register half offset} {phi_e2_q 0 0 delta_e2_q 0 3 phi_e2_q 1 7 delta_e2_q 1 10} {
+    set y [expr {$band + $offset * $row_height}]
+    for {set step 0} {$step < 16} {incr step} {
+      set bit [expr {$half ? 31 - $step : $step}]
+      if {![dict exists $registers $register $bit]} {
+        continue
+      }
+      set x [expr {$start + ($half ? 15 - $step : $step) * $pitch}]
+      place_slice [dict get $registers $register $bit] $y [expr {$x - 1}] [expr {$x + 1}] $x 1
+      incr received
+    }
+  }
+
+  # Put tag, bank and operation in one row above them
+  set y [expr {$band + 14 * $row_height}]
+  set cursor [expr {$middle - 5 * $pitch}]
+  foreach {register bits} {tag_e2_q 7 bank_e2_q 1 op_e2_q 2} {
+    for {set bit 0} {$bit < $bits} {incr bit} {
+      if {[dict exists $registers $register $bit]} {
+        place_slice [dict get $registers $register $bit] $y [expr {$cursor - 1}] [expr {$cursor + 1}] $cursor 1
+        incr cursor $pitch
+        incr received
+      }
+    }
+  }
+}
+puts "Placed and fixed $received broadcast receivers"
+
 report_channels $report_dir/channels_slices.txt
 
 write_db $stage_dir/3_2_slices.odb

@@ -25,15 +25,18 @@ proc fail {message} {
   puts "  FAIL $message"
 }
 
-# Read the flow's outline settings
-set floorplan [exec cat flow/floorplan.tcl]
-if {![regexp -line {^set utilization ([0-9.]+)} $floorplan -> set_utilization] ||
-    ![regexp -line {^set aspect ([0-9.]+)} $floorplan -> set_aspect]} {
-  error "flow/floorplan.tcl sets no utilization or aspect"
+# Outline: exactly the one fixed at RTL freeze
+set expected [list 0 0 [expr {round($die_width * $um)}] [expr {round($die_height * $um)}]]
+set found [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+puts [format "Die %s, fixed outline %s (dbu)" $found $expected]
+if {$found ne $expected} {
+  fail "die $found differs from the fixed outline $expected"
 }
-puts [format "Flow settings: utilization %.2f, aspect %.2f" $set_utilization $set_aspect]
-if {abs($set_utilization * 100 - $target_utilization) > 1e-6 || abs($set_aspect - $target_aspect) > 1e-6} {
-  fail "the flow sizes the outline for utilization $set_utilization and aspect $set_aspect"
+set margin [expr {round($core_margin * $um)}]
+set expected [list $margin $margin [expr {round($die_width * $um) - $margin}] [expr {round($die_height * $um) - $margin}]]
+set found [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+if {$found ne $expected} {
+  fail "core $found differs from the fixed core $expected"
 }
 
 # Outline: a 5:1 strip

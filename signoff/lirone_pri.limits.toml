@@ -102,3 +102,8 @@ max = 128
 [[goal]]
 figure = "bench_max_write_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: die 288.900 x 57.780 um, 5:1 at 53.9% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16692.7
