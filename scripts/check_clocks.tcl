@@ -95,6 +95,77 @@ foreach clock {clk hclk} {
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Column of an instance: the west block, or the lane whose bank B stands west of it
+set edges {}
+foreach bank [macros_of fakeregfile_128x64] {
+  lassign [bank_of $bank] lane side
+  if {$side eq "b"} {
+    dict set edges $lane [[$bank getBBox] xMin]
+  }
+}
+proc column_of {inst} {
+  global edges
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set column west
+  dict for {lane edge} $edges {
+    if {$x >= $edge} {
+      set column "lane $lane"
+    }
+  }
+  return $column
+}
+
+# Report the clk spread of each column
+set columns {}
+dict for {pin corners} [clock_arrivals [register_clock_pins clk] clk] {
+  dict lappend columns [column_of [sta::sta_to_db_inst [$pin instance]]] [dict get $corners $corner]
+}
+foreach column [lsort [dict keys $columns]] {
+  set times [dict get $columns $column]
+  puts [format "clk spread in %-7s %.1f ps (%.1f to %.1f ps) over %d registers" $column \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+
+# Report launch and capture clock arrivals on the ten worst setup and hold paths. The paths
+# are read first, since a new search frees them.
+foreach {check kind} {max setup min hold} {
+  set rows {}
+  foreach path_end [find_timing_paths -path_delay $check -group_path_count 10 -endpoint_path_count 1] {
+    set start ""
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+      if {[regexp {/(CLK|rclk)$} [get_full_name $pin]]} {
+        set start [get_full_name $pin]
+        break
+      }
+    }
+    set end_inst [sta::sta_to_db_inst [[$path_end pin] instance]]
+    set capture ""
+    set end_name [get_full_name [[$path_end pin] instance]]
+    if {$end_inst ne "NULL" && [[$end_inst getMaster] isBlock]} {
+      set capture "$end_name/[expr {[string match {*/r*} [get_full_name [$path_end pin]]] ? "rclk" : "wclk"}]"
+    } elseif {$end_inst ne "NULL" && [$end_inst findITerm CLK] ne "NULL"} {
+      set capture "$end_name/CLK"
+    }
+    lappend rows [list [expr {[$path_end slack] * 1e12}] $start $capture [get_full_name [$path_end pin]]]
+  }
+  puts "Ten worst $kind paths: slack, capture minus launch clock arrival, endpoint"
+  foreach row [lrange [lsort -real -index 0 $rows] 0 9] {
+    lassign $row slack start capture endpoint
+    set skew "-"
+    if {$start ne "" && $capture ne ""} {
+      set pins [list [get_pins $start] [get_pins $capture]]
+      set arrivals [clock_arrivals $pins]
+      lassign $pins launch_pin capture_pin
+      if {[dict exists $arrivals $launch_pin $corner] && [dict exists $arrivals $capture_pin $corner]} {
+        set skew [format "%.1f" [expr {[dict get $arrivals $capture_pin $corner] - [dict get $arrivals $launch_pin $corner]}]]
+      }
+    }
+    puts [format "  %8.1f ps  %7s ps  %s" $slack $skew $endpoint]
+  }
+}
+
 # Slew at every pin of each clock's tree: buffers, gates and the clock pins they reach
 proc tree_pins {net} {
   set found {}
@@ -185,6 +256,26 @@ if {$mode eq "func"} {
     }
   }
 
+  # Lead of the model table over the registers on its data pins. Those nets may take hold
+  # buffers, so the lead is reported and not held to the limit.
+  foreach table [macros_of fakeregfile_64x64] {
+    set name [$table getName]
+    set register_pins {}
+    foreach inst [concat \
+        [get_fanin -to [get_pins "$name/wdata_in*"] -startpoints_only -flat -only_cells] \
+        [get_fanout -from [get_pins "$name/rdata_out*"] -endpoints_only -flat -only_cells]] {
+      if {[sta::sta_to_db_inst $inst] ne $table} {
+        lappend register_pins [get_pins "[get_full_name $inst]/CLK"]
+      }
+    }
+    set macro_pins [list [get_pins "$name/rclk"] [get_pins "$name/wclk"]]
+    set arrivals [clock_arrivals [concat $macro_pins [lsort -unique $register_pins]]]
+    set macro_time [tcl::mathfunc::max {*}[lmap pin $macro_pins {dict get $arrivals $pin $corner}]]
+    set register_time [tcl::mathfunc::min {*}[lmap pin [lsort -unique $register_pins] {dict get $arrivals $pin $corner}]]
+    puts [format "Lead of %s over the registers on its data pins %.1f ps" [plain_name $table] \
+      [expr {$register_time - $macro_time}]]
+  }
+
   # Port registers of each lane against the mean arrival of all clk port registers
   set registers {}
   foreach inst [all_registers -cells -clock clk] {
@@ -199,28 +290,13 @@ if {$mode eq "func"} {
       dict set ports [get_pins "[$inst getName]/CLK"] $inst
     }
   }
-  set edges {}
-  foreach bank [macros_of fakeregfile_128x64] {
-    lassign [bank_of $bank] lane side
-    if {$side eq "b"} {
-      dict set edges $lane [[$bank getBBox] xMin]
-    }
-  }
   set arrivals [clock_arrivals [dict keys $ports]]
   set all [lmap pin [dict keys $ports] {dict get $arrivals $pin $corner}]
   set average [mean $all]
   set allowed [expr {$port_share * [get_property [get_clocks clk] period]}]
   set groups {}
   dict for {pin inst} $ports {
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set group west
-    dict for {lane edge} $edges {
-      if {$x >= $edge} {
-        set group "lane $lane"
-      }
-    }
-    dict lappend groups $group [list $pin [dict get $arrivals $pin $corner]]
+    dict lappend groups [column_of $inst] [list $pin [dict get $arrivals $pin $corner]]
   }
   puts [format "Port registers: %d, mean arrival %.1f ps, allowed %.1f ps either side" [dict size $ports] $average $allowed]
   foreach group [lsort [dict keys $groups]] {
