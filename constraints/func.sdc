@@ -86,12 +86,15 @@ set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$hclk_outside -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
 
-# Give the clk scan inputs four cycles for their 3 ns budget. With scan_en low no flop
-# selects its SI input, so these paths carry no data in this mode.
+# Give the clk scan inputs four cycles for their 3 ns budget. With scan_en at 0 no flop
+# selects its SI input, so these paths carry no data in this mode. The bench drives scan_in
+# at random in every functional run, and its checks pass on the final netlist too.
 set_multicycle_path -setup 4 -from [get_ports $clk_scan_in]
 # Keep their hold check on the launch edge
 set_multicycle_path -hold 3 -from [get_ports $clk_scan_in]
-# Give the clk scan outputs four cycles as well, since nothing samples them in this mode
+# Give the clk scan outputs four cycles as well. Outside shift each one follows the last
+# flop of its chain and changes with the function, but the chip samples scan_out only
+# while scan_en is 1, so these paths are captured only in shift, which times them at 10 ns.
 set_multicycle_path -setup 4 -to [get_ports $clk_scan_out]
 # Keep their hold check on the launch edge
 set_multicycle_path -hold 3 -to [get_ports $clk_scan_out]

@@ -189,6 +189,8 @@ Ports
      - Chain outputs, 0 in the RTL
 
 Both clocks must run whenever a reset is asserted or released. Hold ``scan_en`` at 0 outside scan shift.
+Outside shift each ``scan_out`` bit follows the last flip-flop of its chain and changes with the function,
+so sample ``scan_out`` only while ``scan_en`` is 1.
 
 
 Visibility input
