@@ -7,14 +7,15 @@ include flow/back.mk
 
 CONFIG := signoff/lirone_pri.toml
 
-.PHONY: help ci test model golden xprop scan early signoff handoff image
+.PHONY: help ci test model golden xprop scan early signoff handoff handoff-commit image
 
 help:
-	@echo "make test      bench, design and lock checks on the RTL (the CI test command runs 'make ci')"
-	@echo "make ci        everything that CI runs: model, bench, mutants, four-state run, flow to placement, early sign-off, floorplan check"
+	@echo "make test      lock, design, bench, mutants and coverage on the RTL (the CI test command runs 'make ci')"
+	@echo "make ci        everything that CI runs: model, bench, mutants, coverage, four-state run, flow to placement, early sign-off, floorplan check"
 	@echo "make place     synthesis, floorplan and placement"
 	@echo "make finish    clock tree, routing, ECO and the final database, GDS, LEF and netlist"
-	@echo "make handoff   the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC"
+	@echo "make handoff   the hand-off views in build/handoff: GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, slice script"
+	@echo "make handoff-commit  make handoff, then copy its LEF, Liberty, SDC and pin order into handoff/ for committing"
 	@echo "make signoff   the whole sign-off run and the own layout checks"
 
 # Reference model self-tests, and the golden vectors it generates must equal the committed ones
@@ -24,9 +25,9 @@ golden: model
 	python3 model/make_golden.py
 	git diff --exit-code -- tests/cases/golden
 
-# Bench on the RTL, with the lock and design checks and the mutants
+# Bench on the RTL, with the lock and design checks, the mutants and coverage
 test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function
 
 # Four-state run: no control output unknown after reset
 xprop:
@@ -42,7 +43,12 @@ early: $(STAGES)/3_3_place.odb
 
 ci: golden test xprop place early check-floorplan
 
-handoff: finish views
+handoff: $(HANDOFF)/SHA256SUMS
+
+# Committed copies of the small text views, which sign-off holds equal to the built ones
+handoff-commit: handoff
+	mkdir -p handoff
+	cp $(HANDOFF_TEXT) handoff/
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff: handoff checks check-floorplan scan xprop
