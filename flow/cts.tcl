@@ -357,16 +357,23 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Balance every branch to the latest one. Set each bank 55 ps ahead of the earliest of its
-# own slice registers at FF, and the model table 50 ps ahead of the latest branch. The lead
-# keeps hold on the sliced data nets, which may take no cell, and routing took up to 4 ps of
-# it. Each step is one delay buffer, weighed at both corners and measured from the round
-# before; chains grow from below.
+# Balance every branch to the latest one in six rounds, then trim the register files alone
+# in up to four more, once the register branches have settled. Each bank is delayed until
+# it leads the earliest of its own slice registers by about 55 ps at FF and at most about
+# 95 ps at SS, to the nearest delay buffer, but by no less than 46 ps at FF. The lead keeps
+# hold on the sliced write data nets, which may take no cell, and routing took 2 to 9 ps of
+# it. Too large a lead breaks hold at SS on the read data nets, which may take no cell
+# either (5 ps left at a lead of 109 ps). The model table leads the latest register branch
+# by 50 ps. Each step is one delay buffer, weighed at both corners and measured from the
+# round before; chains grow from below.
 set macro_lead 50.0
-set bank_lead 55.0
+set bank_lead(fast) 55.0
+set bank_lead(slow) 95.0
+set bank_floor 46.0
 set step(slow) 20.0
 set step(fast) 12.0
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
+  set trim [expr {$round >= 6}]
   set arrivals [clock_arrivals [concat {*}[dict values $branch_pins] {*}[dict values $slice_pins]]]
   foreach corner {slow fast} {
     set latest($corner) -1e9
@@ -390,21 +397,30 @@ for {set round 0} {$round < 6} {incr round} {
     }
     set added($branch) 0
     if {[dict exists $slice_pins $branch]} {
-      set earliest [tcl::mathfunc::min {*}[lmap pin [dict get $slice_pins $branch] {dict get $arrivals $pin fast}]]
-      set units [expr {($earliest - $bank_lead - $arrival($branch,fast)) / $step(fast)}]
+      set units 0.0
+      foreach corner {slow fast} {
+        set earliest($corner) [tcl::mathfunc::min {*}[lmap pin [dict get $slice_pins $branch] {dict get $arrivals $pin $corner}]]
+        set units [expr {max($units, ($earliest($corner) - $bank_lead($corner) - $arrival($branch,$corner)) / $step($corner))}]
+      }
+      if {$trim} {
+        set units [expr {round($units)}]
+      }
+      set units [expr {min($units, floor(($earliest(fast) - $bank_floor - $arrival($branch,fast)) / $step(fast)))}]
     } elseif {[string match clk_macro_* [$branch getName]]} {
       set units [expr {($latest(fast) - $macro_lead - $arrival($branch,fast)) / $step(fast)}]
+    } elseif {$trim} {
+      continue
     } else {
       set units [expr {(($latest(slow) - $arrival($branch,slow)) / $step(slow) + \
                         ($latest(fast) - $arrival($branch,fast)) / $step(fast)) / 2.0}]
     }
-    if {$units > 1.0} {
-      set added($branch) [expr {max(1, int(0.8 * $units))}]
+    if {$units >= 1.0} {
+      set added($branch) [expr {$trim ? int($units) : max(1, int(0.8 * $units))}]
       delay_input clk_delay_${round}_[incr inserted] [branch_input $branch] $added($branch)
     }
   }
-  puts [format "Round %d: latest branch at SS %.1f ps, at FF %.1f ps; %d branches delayed" \
-    $round $latest(slow) $latest(fast) $inserted]
+  puts [format "Round %d: latest branch at SS %.1f ps, at FF %.1f ps; %d branches delayed%s" \
+    $round $latest(slow) $latest(fast) $inserted [expr {$trim ? ", register files only" : ""}]]
   foreach corner {slow fast} {
     if {[dict exists $gains $corner]} {
       set measured [lmap gain [dict get $gains $corner] {expr {$gain > 2.0 ? $gain : [continue]}}]
@@ -413,8 +429,11 @@ for {set round 0} {$round < 6} {incr round} {
       }
     }
   }
-  if {!$inserted} {
+  if {!$inserted && $trim} {
     break
+  }
+  if {!$inserted} {
+    set round 5
   }
   estimate_parasitics -placement
 }

@@ -4,8 +4,9 @@
 # return their count. A BUFx2 adds about 12 ps at the fast corner and 25 ps at the slow one.
 # Endpoints on register files and ports are left, and so are those without the setup slack
 # for the buffers. With dont_touch_only set, only endpoints on dont_touch nets are taken,
-# since repair_timing reaches the rest. Such a net is released for the insertion and kept
-# again after it, so the bank pin stays on the register's side of the buffer.
+# since repair_timing reaches the rest. On such a net only the next flop's scan input takes
+# buffers, never the register on the bank pin. The net is released for the insertion and
+# kept again after it, so the bank pin stays on the register's side of the buffer.
 proc insert_hold_buffers {target dont_touch_only prefix} {
   set per_buffer {fast 12.0 slow 25.0}
 
@@ -36,6 +37,10 @@ proc insert_hold_buffers {target dont_touch_only prefix} {
     }
     set kept [[$iterm getNet] isDoNotTouch]
     if {$dont_touch_only && !$kept} {
+      continue
+    }
+    if {$kept && [[$iterm getMTerm] getName] ne "SI"} {
+      puts [format "  left: %s fast %.1f ps slow %.1f ps, a register on a bank data pin" $name $fast $slow]
       continue
     }
     set count [expr {max(int(ceil(($target - $fast) / [dict get $per_buffer fast])),
