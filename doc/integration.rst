@@ -8,7 +8,7 @@ and the output formatter to its south. This guide gives you, as the owner of the
 place, power, clock, reset, test and time the block. What the block does at its ports is specified in the
 lirone-PRI interface document.
 
-Figures come from run 06c (``runs/r06_signoff.rst``), the whole sign-off run of the final database, and from
+Figures come from run 07b (``runs/r07_closure.rst``), the clean ``make signoff`` of the final database, and from
 ``make handoff`` on that database. Each later final run replaces them.
 
 
@@ -71,7 +71,7 @@ the signed-off layout.
 Outline and placement
 =====================
 
-.. list-table:: Outline (run 06c)
+.. list-table:: Outline (run 07b)
    :header-rows: 1
    :widths: 30 70
 
@@ -82,7 +82,7 @@ Outline and placement
    * - Core
      - 284.580 x 53.460 um, its lower left corner at (2.160, 2.160) um
    * - Contents
-     - 50,339 placed cells and nine register files
+     - 49,160 placed cells and nine register files
    * - Orientation
      - R0 only
 
@@ -91,8 +91,8 @@ formatter. The west edge carries AHB-Lite, the clocks, the resets and scan, so i
 The east edge carries no pin, and another block can abut it. Place every copy R0, because a flipped copy would
 move the visibility pins off the edge that faces the array or reverse their lane order.
 
-The block's signals route on M2 to M7 (run 06c: 63.2 mm of wire on M2, 81.9 on M3, 51.6 on M4, 10.2 on M5,
-27.5 on M6 and 0.1 on M7), its clock nets on M4 to M7, and its cells use M1. Its grid has M1 and M2 rails,
+The block's signals route on M2 to M7 (run 07b: 61.6 mm of wire on M2, 77.2 on M3, 56.7 on M4, 10.9 on M5,
+32.6 on M6 and 0.1 on M7), its clock nets on M4 to M7, and its cells use M1. Its grid has M1 and M2 rails,
 M5, M6 and M7 straps, and the M8 and M9 straps that are its supply pins. The abstract obstructs M1 to M9 over
 the whole block, so the chip routes no signal across it and reaches the signal pins only at the edges. Keep
 the chip's M4 free in front of the west pins and its M5 in front of the north and south pins. The block keeps
@@ -221,7 +221,7 @@ and M9 run over the strip they must match the pitch and place below.
      - 1.6 um
      - x 2.160 to 286.740 um
 
-.. list-table:: Current and static IR drop (run 06c, sign-off power and ir)
+.. list-table:: Current and static IR drop (run 07b, sign-off power and ir)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -232,16 +232,16 @@ and M9 run over the strip they must match the pitch and place below.
      - 150 mA
      - 150 mA
    * - Drop inside the block, from its M9 pins to the worst cell (at the model table)
-     - 7.97 mV, 1.14 %
-     - 6.71 mV, 0.96 %
+     - 8.08 mV, 1.15 %
+     - 8.54 mV, 1.22 %
    * - Left of the specification's 2 % for the chip's grid up to the block's pins
-     - 6.03 mV, 0.86 %
-     - 7.29 mV, 1.04 %
+     - 5.92 mV, 0.85 %
+     - 5.46 mV, 0.78 %
 
 The drops of the two levels add, so the block takes the share in the second row. That drop was computed
 with every M9 pin shape held at the supply, and a chip grid that feeds fewer of them raises it. The current
 and the drop rest on the specification's estimate of 4 mW for each register file and on their typical-only
-Liberty, which together make 85.6 mW of the 105.3 mW, so both are estimates.
+Liberty, which together make 85.6 mW of the 104.8 mW, so both are estimates.
 
 
 Clocks
@@ -251,7 +251,7 @@ Clocks
 delay-matched tap for each lane column. The register files hang on the same taps, ahead of their registers.
 ``hclk`` enters just above ``clk`` and stays in the west block. The two clocks are asynchronous to each other.
 
-.. list-table:: Insertion delay from the clock pin, in ps (run 06c)
+.. list-table:: Insertion delay from the clock pin, in ps (run 07b)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -261,24 +261,25 @@ delay-matched tap for each lane column. The register files hang on the same taps
      - ``hclk``, mean at the registers
      - ``hclk``, earliest to latest in the Liberty view
    * - SS
-     - 453.1
-     - 349.1 to 484.6
-     - 122.3
-     - 94.6 to 116.5
+     - 407.1
+     - 287.7 to 433.6
+     - 121.5
+     - 94.5 to 116.2
    * - TT
-     - 337.9
-     - 259.1 to 368.0
-     - 89.9
-     - 70.9 to 85.7
+     - 302.6
+     - 216.3 to 324.8
+     - 88.9
+     - 70.3 to 84.9
    * - FF
-     - 271.3
-     - 207.5 to 301.4
-     - 71.4
-     - 57.5 to 69.1
+     - 242.4
+     - 174.7 to 263.6
+     - 70.5
+     - 56.6 to 68.9
 
 The means are the sign-off command's clock arrival figures, and the ranges are the rising-edge
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each Liberty view. The port registers of every lane
-lie within 21.7 ps of the ``clk`` mean at SS.
+lie within 27.3 ps of the ``clk`` mean at SS. The earliest ``clk`` arrival is at the register files, which
+the tree clocks ahead of their slice registers.
 
 Every port budget counts from the mean arrival at the block's registers, not from the pin. Your tree must
 therefore clock the array's launching registers and the formatter's capturing registers at the block's
@@ -327,7 +328,7 @@ are the only registers off the chains. ``scan_en`` selects shift in every chain 
 and it must be 0 outside shift. In shift both clocks run at 10 ns, and the scan ports have 3.0 ns outside the
 block. Every flip-flop passes its data on from QN, so a chain of odd length delivers it inverted.
 
-.. list-table:: Chains (run 06c final netlist, ``tests/scan``)
+.. list-table:: Chains (run 07b final netlist, ``tests/scan``)
    :header-rows: 1
    :widths: 40 12 16 32
 
@@ -362,7 +363,7 @@ inputs and the clock-to-output arcs of the outputs against ``clk`` or ``hclk`` a
 paths of the table above. There is no view of the shift mode.
 
 The register files have a typical Liberty view only, which every corner uses with a 10 % derate. No arc of the
-block's views passes through a register file: on run 06c's final database no path from an input ends at a
+block's views passes through a register file: on the final database no path from an input ends at a
 register-file pin, and no path to an output starts at one (checked at SS with the functional constraints).
 The register files reach the views only as loads on the ``clk`` tree, at their typical pin capacitance in
 every corner. Inside the block they set the power, the IR drop and their own clock lead, which are estimates.
@@ -403,15 +404,15 @@ OpenROAD and the ASAP7 platform of OpenROAD-flow-scripts (``$FLOW_HOME``, by def
 ``check`` runs ``scripts/check_slices.tcl``, which holds the routed database to the sites of the sliced one:
 every sliced register at its scripted site and still fixed, and each read and write-back net carrying only its
 bank pin, its register and at most the next scan input (directly or through hold buffers), over less than
-20 um of routed wire. Run on run 06c's scan-stage database, ``place`` fixed 2,192 sliced registers and 290
-broadcast receivers. ``check`` of run 06c's final database against that result found 0 of the 2,192 registers
-off their site and 1,024 nets with the longest at 12.98 um.
+20 um of routed wire. Run on the scan-stage database of the flow, ``place`` fixed 2,192 sliced registers
+and 290 broadcast receivers, and ``check`` of run 07b's final database found 0 of the 2,192 registers off
+their site and 1,024 nets with the longest at 12.35 um.
 
 
 What was run
 ============
 
-.. list-table:: Runs on the hand-off views of run 06c
+.. list-table:: Runs on the hand-off views of run 07b
    :header-rows: 1
    :widths: 16 56 28
 

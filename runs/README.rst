@@ -117,3 +117,30 @@ something is in this folder.
      - 0
      - 50,339 cells, 62.4 %
      - r06_signoff.rst
+   * - 07a
+     - clean ``make signoff`` of 84106cc: receivers placed, lead per bank; bit-slice and clock checks failed
+     - +10.6
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 49,278 cells, 61.9 %
+     - r07_closure.rst
+   * - 07t
+     - lead-window trial from 07a's placement (e1c42b6), to the final database; sign-off passed outside make
+     - +4.0
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 49,160 cells, 61.8 %
+     - r07_closure.rst
+   * - 07b
+     - clean ``make signoff SIGNOFF_FLAGS=--record`` of 28391a0; SIGNOFF PASS
+     - +4.0
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 49,160 cells, 61.8 %
+     - r07_closure.rst

@@ -8,96 +8,107 @@ slave on a 250 MHz fabric clock, and datapath registers placed in bit slices bes
 
 ![lirone_pri after routing and ECO](doc/layout.png)
 
-The picture shows the final database of run 06c (288.9 x 57.8 um) without its fill, drawn by `make image`
+The picture shows the final database of run 07b (288.9 x 57.8 um) without its fill, drawn by `make image`
 (`scripts/layout_image.py`): LVT cells in blue, SLVT cells in orange, the macros in grey and the M7 straps in
 green. The model table stands in the west block on the left, then four lane columns follow, each with bank B
-(mirrored) and bank A on the south edge facing each other across the slice channel. The east end of the
-last column is still empty.
+(mirrored) and bank A on the south edge facing each other across the slice channel, and the rotator in the
+strip east of bank A.
 
 ## Targets and results
 
-Figures come from run 06c (`runs/r06_signoff.rst`): the flow of commit `d6bddd8` run by make from placement
-to the final database, the project's checks on it, and `signoff run signoff/lirone_pri.toml` on it. Slack is
-given for the worse of the two modes, `func` and `shift`, at each corner: SS (0.63 V, 100 C), TT and FF.
+Figures come from run 07b (`runs/r07_closure.rst`): `make signoff SIGNOFF_FLAGS=--record` in a clean checkout
+of commit `28391a0` with an empty `build/`, which rebuilt the block from synthesis to GDS, ran the project's
+checks and the whole sign-off run. Slack is given for the worse of the two modes, `func` and `shift`, at each
+corner: SS (0.63 V, 100 C), TT and FF.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock | 1.0 GHz | setup +10.7 ps at SS, +217.9 ps at TT, +283.1 ps at FF; TNS 0 | signoff slack |
+| Compute clock | 1.0 GHz | setup +4.0 ps at SS, +224.0 ps at TT, +288.2 ps at FF; TNS 0 | signoff slack |
 | Fabric clock | 250 MHz | met in both modes at every corner | signoff slack |
-| Hold | 8 ps uncertainty | +2.6 ps at SS, +3.9 ps at TT, +1.4 ps at FF; TNS 0 | signoff slack |
+| Hold | 8 ps uncertainty | +14.7 ps at SS, +7.9 ps at TT, +3.6 ps at FF; TNS 0 | signoff slack |
 | Throughput | 128 cycles a sweep of 512 bins | 128 (`bench_sweep_cycles`) | signoff bench, goals |
 | Write latency | at most 12 cycles | 9 (`bench_write_latency_cycles`) | signoff bench, goals |
 | Bit-exactness | against the reference model | 1,536 of 1,536 words of `tests/cases/golden` | `+test=golden` |
 | Coverage | 90 % lines and branches | 100 % and 100 % | signoff coverage |
 | Mutants | 85 % of 30, 70 % of 20 in control | 29 of 30, 20 of 20 | signoff mutants |
-| Outline | fixed after this run | die 288.900 x 57.780 um, core 284.580 x 53.460 um | signoff placement |
-| Placed cells | about 50,000 | 50,339 (42,979 synthesized) | signoff placement |
-| Utilization | 54 % at the start | 53.9 % at the floorplan, 62.4 % final | signoff placement |
-| SLVT share | at most 28 % of cells | 8.97 % | `scripts/check_vt.tcl` |
-| Static IR drop | at most 2 % a rail | 1.14 % VDD, 0.96 % VSS | signoff ir |
-| Power | | 105.3 mW on `test=workload` at TT, 1.27 mW of it leakage | signoff power |
-| Routing | no overflow, no DRC | overflow 0, 0 router markers, 0 judged DRC markers | runs/r06, signoff drc |
-| Clock | skew at the port registers within 50 ps | 21.7 ps; clk insertion 453 ps at SS, register spread 109 ps | signoff clocks |
-| Register-file lead | at least 35 ps at FF | 35.8 to 50.7 ps | `scripts/check_clocks.tcl` |
-| Bank data nets | under 20 um, registers at their sites | 2,192 of 2,192 at their sites; 1,024 nets, longest 12.98 um | `scripts/check_slices.tcl` |
+| Outline | fixed at RTL freeze | die 288.900 x 57.780 um (16,692.6 um2), core 284.580 x 53.460 um | signoff placement, goals |
+| Placed cells | about 50,000 | 49,160 (42,979 synthesized) | signoff placement |
+| Utilization | 54 % at the start | 53.9 % at the floorplan, 61.8 % final | signoff placement |
+| SLVT share | at most 28 % of cells | 8.90 % | `scripts/check_vt.tcl` |
+| Static IR drop | at most 2 % a rail | 1.15 % VDD, 1.22 % VSS | signoff ir |
+| Power | | 104.8 mW on `test=workload` at TT, 1.27 mW of it leakage | signoff power |
+| Routing | no overflow, no DRC | overflow 0, 0 router markers, 0 judged DRC markers | runs/r07, signoff drc |
+| Clock | skew at the port registers within 50 ps | 27.3 ps; clk insertion 407 ps at SS, register spread 51 ps | signoff clocks |
+| Register-file lead | at least 35 ps at FF | 46.1 to 57.8 ps at FF, 78.2 to 97.4 ps at SS | `scripts/check_clocks.tcl` |
+| Bank data nets | under 20 um, registers at their sites | 2,192 of 2,192 at their sites; 1,024 nets, longest 12.35 um | `scripts/check_slices.tcl` |
 | Scan | 16 chains | all 16 (6,168 flops) shift on the final netlist | `tests/scan` |
 
 ## Status
 
-**SIGNOFF PASS** (run 06c): all 28 applicable checks of `signoff run signoff/lirone_pri.toml` pass in both
-modes at every corner, and `runs/signoff.csv` holds its figures. No item is pending.
+**SIGNOFF PASS** (run 07b): every applicable check of `signoff run signoff/lirone_pri.toml` passes in both
+modes at every corner, the project's own checks pass on the same database, and `runs/signoff.csv` holds the
+run's figures. No item is pending.
 
 RTL freeze is declared. The RTL has stood unchanged since commit `3fecb14`, and from now on a change to it
 needs a reason from a sign-off report, a review row or a failing test (lirone-PRI specification, RTL freeze).
 
 Closed:
 
-- Specification, interface document and design review table (`doc/`), with the rows of both reviews.
+- Specification, interface document, integration notes and design review table (`doc/`).
 - Reference model, golden vectors, RTL at four lanes (`LANES = 4`, nearest 50,000 placed cells; runs/r01),
-  and the testbench. Every functional check passes in run 06c: all sixteen bench items, 100 % lines and
+  and the testbench. Every functional check passes in run 07b: all sixteen bench items, 100 % lines and
   branches, 29 of 30 mutants and 20 of 20 in control logic, gatesim on the synthesized and final netlists,
   equiv and rtl.
-- The flow from synthesis to the final database, GDS (KLayout), LEF abstract, netlist, SPEF, and a Liberty
-  view for each of SS, TT and FF, each written in a session of its own (`make handoff`).
-- The project's own checks on the final database: the bit-slice check (seen to fail on the clock-tree
-  database and on a database with a stray buffer on a bank net), the clock check (seen to fail on run 06b's
-  database, where lane 2's bank B leads by 32.6 ps at FF), the Vt and utilization check (seen to fail with
-  its limit lowered to 60 %), the floorplan and scan check, the scan shift simulation and the four-state run.
-- CI (`.ci/run`, which calls `make ci`) passes on a clean checkout of `d6bddd8` with an empty HOME, in 14 min 06 s.
+- The flow from synthesis to the final database with the fixed outline, and the hand-off views built by
+  `make handoff` (GDS, LEF, netlist, SPEF and Liberty per corner, an SDC per mode with resolved port delays,
+  the pin order and the slice script). The text views are committed in `handoff/`, and every sign-off run
+  holds them equal to the ones just built.
+- The lane front ends stand in their own columns, the clk register spread is 51 ps at SS (109 ps in run 06c),
+  each register file leads its slice registers by at least 46 ps at FF, and the ECO stage had nothing to
+  mend in run 07b (runs/r07).
+- The project's own checks on the final database: the bit-slice check, the clock check, the Vt and utilization
+  check, the floorplan and scan check, the scan shift simulation and the four-state run. Each is registered
+  as a release fault that plants the bad input on which it must fail.
+- CI (`.ci/run`, which calls `make ci`) passes on a clean checkout of `e1c42b6` with an empty HOME, in
+  16 min 49 s, while a routing run shared the machine.
 
 Open:
 
-- The surviving mutant 22 (scan_en inverted at the SE pin of lane 3's accumulate-stage clock gate) leaves that
-  gate always open and changes no output. The sign-off command set it aside without a proof.
+- Mutant 22 (`scan_en` inverted at the SE pin of lane 3's stage-7 clock gate) survives. Its only effect is
+  that the gate also opens in cycles without a beat, and every reader of those registers is qualified by the
+  beat's valid bit, so no port of the RTL shows it; the RTL has no scan chains. A bench checker bound into
+  every clock gate catches it (30 of 30), but the sign-off command's design check refuses a bench that
+  reaches inside the design, so it was not kept.
 - The four multicycle paths on the clk scan ports in `func` are not proved by the sign-off command. Those
-  from `scan_in` rest on the bench, which now drives random values on `scan_in` in every functional run with
-  every check passing, and on the rtl and equiv proofs with scan_en at 0. Those to `scan_out` rest on the
-  rule that nothing samples `scan_out` outside shift; no assertion checks it.
-- The architecture asks for LVT registers and clock buffers. Timing repair left 94 SLVT registers and clock
-  gates, and the ECO swapped one clock buffer (`clk_macro_3`) to SLVT for lane 2's register-file lead. The
-  SLVT share (8.97 %) is far under the specification's 28 %.
-- The clk register spread is 109 ps at SS, against 48 ps before the clock tree gave far sinks their own buffer
-  (runs/r06). Hold at FF is +1.4 ps at lane 2's bank B, the smallest lead.
-- The ECO stage routes the whole block again (52 minutes), since routing only the changed nets stopped with
-  DRT-1231.
-- DRC ran on the sign-off command's sample of 36 of 174 windows; power and IR drop of the register files are
-  estimates (4 mW each and their typical-only Liberty).
-- The east end of lane 3's column, about 21 um, is empty.
-- CI takes about 14 minutes, most of it placement.
+  from `scan_in` rest on the bench, which drives `scan_in` at random in every functional run and passes on
+  the final netlist. Those to `scan_out` rest on the interface rule that `scan_out` is sampled only while
+  `scan_en` is 1; no assertion inside the block can check what the chip samples.
+- Synthesis merges equal registers across lanes: lane 0's valid and end pipeline serves all four lanes, and a
+  few phase-word bits serve two. The worst setup path at SS (+4.0 ps) runs from lane 0's `valid_q[2]` into
+  lane 1's phase accumulator. The RTL is frozen, so this stands.
+- The architecture asks for LVT registers and clock buffers. Timing repair left 68 SLVT registers and clock
+  gates (no SLVT clock buffer). The SLVT share (8.90 %) is far under the specification's 28 %.
+- The ECO stage routes only the nets of changed cells and recovers from DRT-1231 by freeing the nets around
+  the blocked pin. The router still passes over the whole die each iteration, so a small ECO is not faster
+  than a whole reroute (runs/r07). In run 07b it changed nothing.
+- DRC runs on the sign-off command's sample of windows (36 of 174, and four more draws in runs/r07); power and
+  IR drop of the register files are estimates (4 mW each and their typical-only Liberty). The resolved SDCs
+  in `handoff/` hold at SS only.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests and regenerates the golden
-vectors, the sign-off command's lock, design, bench and mutants checks, the four-state reset run, synthesis
-through placement, the early sign-off of the placed database, and the floorplan and scan check.
+vectors, the sign-off command's lock, design, bench, mutants and coverage checks, the four-state reset run,
+synthesis through placement, the early sign-off of the placed database, and the floorplan and scan check.
 
 | Command | What it does |
 |---|---|
-| `make test` | lock, design, bench and mutants on the RTL |
+| `make test` | lock, design, bench, mutants and coverage on the RTL |
 | `make place` | synthesis (OpenROAD-flow-scripts), floorplan, macros, pins, grid, scan, slices, placement |
 | `make finish` | clock tree, routing, ECO and the final database with its GDS, LEF, netlist and SPEF |
-| `make handoff` | the hand-off views: GDS, LEF, Liberty per corner, netlist and SPEF (the SDCs are in `constraints/`) |
-| `make signoff` | everything above, the own layout checks, the scan and four-state runs and the whole sign-off run |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, an SDC per mode with the port delays resolved, the pin order and the slice script |
+| `make handoff-commit` | `make handoff`, then copies the LEF, Liberty, SDC and pin order into `handoff/` to be committed |
+| `make signoff` | everything above, the own layout checks, the scan and four-state runs and the whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make image` | the layout picture `doc/layout.png` from the final database |
 
 Each stage saves a database under `build/flow/stages/` and reruns only when the content of its inputs changes.
@@ -119,5 +130,6 @@ KLayout and Python 3 with its standard library.
 | `flow/` | synthesis settings and the OpenROAD Tcl of every stage, the pin order |
 | `scripts/` | own layout checks (slices, floorplan, clocks, Vt mix) and the layout picture |
 | `signoff/` | the sign-off configuration and the specification's limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
+| `handoff/` | the committed text views for chip integration, written by `make handoff-commit` |
 | `runs/` | the run table, the records of runs that decided something, and `signoff.csv` written by `signoff run --record` |
