@@ -228,3 +228,109 @@ The clk spread per column after routing (``scripts/check_clocks.tcl``), against 
 The ten worst setup paths at SS are the phase accumulators of lanes 1 and 2 (+10.6 and +11.0 ps, captured
 33 to 39 ps before launch) and lane 1's accumulate loop (+13.0 to +17.2 ps, 14 to 17 ps early). The ten worst
 hold paths at SS start at +15.4 ps.
+
+Run 07b
+=======
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 28391a0 with an empty ``build/``, at eight
+threads. Every stage repeated the trial's figures exactly (12,761 and 1,620 markers after the first two
+detailed-routing passes, then 0), and the views that ``make handoff`` built equal the committed ones byte for
+byte.
+
+.. code-block:: text
+
+   FIGURE groute_repaired slow setup WNS 5.0 ps TNS 0.0 ps, hold WNS 18.0 ps TNS 0.0 ps
+   FIGURE route_extracted_func slow setup WNS 4.0 ps TNS 0.0 ps, hold WNS 15.3 ps TNS 0.0 ps
+   FIGURE route_extracted_func fast setup WNS 288.5 ps TNS 0.0 ps, hold WNS 3.6 ps TNS 0.0 ps
+   FIGURE eco setup swaps 0
+   FIGURE eco slew buffers 0
+   FIGURE eco hold buffers 0
+   FIGURE eco runtime 55 s
+
+The route met setup and hold on its own, and the ECO changed nothing, so no net was routed again. The
+bit-slice check passed (0 of 2,192 registers off their site, longest bank net 12.35 um), as did the clock
+check in both modes at SS and FF, the Vt check (8.90 % SLVT, 68 SLVT registers and clock gates, no SLVT clock
+buffer), the floorplan and scan check, the scan shift simulation (16 chains) and the four-state run.
+
+Lead of each register file after routing (``scripts/check_clocks.tcl``, ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register file
+     - FF (ps)
+     - SS (ps)
+   * - lane 0 A, B
+     - 57.8, 46.3
+     - 97.4, 78.2
+   * - lane 1 A, B
+     - 46.1, 46.9
+     - 81.1, 80.0
+   * - lane 2 A, B
+     - 54.2, 55.2
+     - 93.6, 95.2
+   * - lane 3 A, B
+     - 54.9, 54.9
+     - 92.5, 91.6
+   * - model table
+     - 40.2
+     - 66.9
+
+clk spread per column at SS and FF: west 33.0 and 25.3 ps, lane 0 29.5 and 26.3, lane 1 34.7 and 27.6,
+lane 2 38.5 and 31.6, lane 3 18.9 and 13.0.
+
+Ten worst setup paths at SS and hold paths at FF, with the capture clock's arrival minus the launch clock's:
+
+.. code-block:: text
+
+   setup, SS                                              hold, FF
+     4.0 ps  -39.4 ps  u_lane[1]...u_phase.phase_q[30]     3.6 ps   7.4 ps  u_dump.clear_entry_q[5]/SI
+     4.4 ps  -33.5 ps  u_lane[2]...u_phase.phase_q[30]     4.0 ps  10.4 ps  u_dump.push_last_q/D
+    12.0 ps  -33.5 ps  u_lane[2]...u_phase.phase_q[31]     4.6 ps     -     u_distributor.in_valid_q/D
+    12.4 ps  -12.5 ps  u_lane[1]...acc_i_q[18]             5.8 ps   8.2 ps  u_lane[0]...hist_q[55]/SI
+    15.0 ps  -15.2 ps  u_lane[1]...acc_i_q[26]             5.8 ps     -     u_lane[1]...running_q[7]/SI
+    15.3 ps  -12.5 ps  u_lane[1]...acc_i_q[17]             5.9 ps   4.7 ps  u_dump.g_store[7].word_q[32]/SI
+    16.5 ps  -15.2 ps  u_lane[1]...acc_i_q[27]             5.9 ps   5.5 ps  u_lane[3]...sat_count[10]/D
+    16.5 ps  -16.3 ps  u_lane[1]...acc_q_q[11]             6.0 ps     -     u_distributor.in_tag_q[5]/D
+    17.8 ps  -16.4 ps  u_lane[1]...acc_q_q[8]              6.1 ps  11.6 ps  u_lane[1]...q_cos_high_q[11]/SI
+    17.8 ps  -13.6 ps  u_lane[1]...acc_i_q[19]             6.4 ps   5.0 ps  u_lane[0]...hist_q[153]/SI
+
+A dash marks a path launched from a port. The two worst setup paths start at lane 0's ``valid_q[2]``, which
+synthesis merged with the equal registers of the other lanes, so it drives the phase accumulators of lanes 1
+and 2 from lane 0's column, and their capture clock arrives 33 to 39 ps before the launch clock.
+
+DRC on more windows
+-------------------
+
+The sign-off drc check reads 36 of the die's 174 windows of about 10 um. On run 07b's final database it was run
+four more times, each with its own draw (``signoff run signoff/lirone_pri.toml --only drc --seed N`` for N = 1
+to 4, each with its own ``--out``). Every draw passed with 0 judged markers; the stock markers that the check
+does not judge were left as they are. Counting each window by the centre of its V1 shapes on a grid of 29 by
+6, the four draws covered 95 distinct windows, and 104 of the 174 together with the default draw.
+
+Sign-off of run 07b
+-------------------
+
+The whole run took 107 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS lirone_pri: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+``lock`` had no lock to compare in the clean checkout's folder, ``faults`` runs only at a release, and
+``record`` wrote ``runs/signoff.csv``. The release run, ``signoff run signoff/lirone_pri.toml --release`` on
+the same database from the checkout of 8ff6567, which adds only documents to 28391a0, compared the lock,
+planted the six release faults and held the figures to the record:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      7 of 7 items passed
+   PASS  faults       6 of 6 items passed
+   SIGNOFF PASS lirone_pri: 31 passed; not applicable: frozen, antenna, levels
+
+Figures of run 07b against run 06c: setup at SS +4.0 ps (+10.7), hold at FF +3.6 ps (+1.4), IR drop 1.15 %
+VDD and 1.22 % VSS (1.14 and 0.96), power 104.8 mW (105.3), 49,160 placed cells (50,339), 61.8 %
+utilization (62.4 %), port skew 27.3 ps (21.7), worst register clock slew 28.2 ps at TT (55.3), wire length
+239,068 um (234,492). Setup lost 6.7 ps because the worst path now runs from lane 0's merged valid register
+into lane 1's phase accumulator, with its capture clock 39 ps earlier than its launch clock.

@@ -1,17 +1,17 @@
 name,figure,value
 lirone_pri,bench_sweep_cycles,128
 lirone_pri,bench_write_latency_cycles,9
-lirone_pri,cell_area_um2,6932.41
+lirone_pri,cell_area_um2,6842.45
 lirone_pri,core_area_um2,15213.6
 lirone_pri,die_area_um2,16692.6
 lirone_pri,excepted_endpoints,388
 lirone_pri,exceptions,22
-lirone_pri,hold_slack_ns,0.00136
+lirone_pri,hold_slack_ns,0.003617
 lirone_pri,max_delays_ns,5
 lirone_pri,multicycles,7
 lirone_pri,period_ns,1
-lirone_pri,power_mw,105.286
-lirone_pri,setup_slack_ns,0.010749
+lirone_pri,power_mw,104.838
+lirone_pri,setup_slack_ns,0.004044
 lirone_pri,synth_cells,42979
 lirone_pri,timed_endpoints,26530
-lirone_pri,wire_length_um,234492
+lirone_pri,wire_length_um,239068

@@ -45,9 +45,32 @@ corner: SS (0.63 V, 100 C), TT and FF.
 
 ## Status
 
-**SIGNOFF PASS** (run 07b): every applicable check of `signoff run signoff/lirone_pri.toml` passes in both
-modes at every corner, the project's own checks pass on the same database, and `runs/signoff.csv` holds the
-run's figures. No item is pending.
+**SIGNOFF PASS** (run 07b): `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of `28391a0` with an
+empty `build/` rebuilt the block and ended with `SIGNOFF PASS lirone_pri: 28 passed`, with the project's own
+checks passing on the same database, and `runs/signoff.csv` holds its figures. The release run on that
+database also passes (below). No item is pending.
+
+## Release 1.0
+
+Release 1.0 hands `lirone_pri` to chip integration. Its design is commit `28391a0`, whose clean
+`make signoff` is run 07b; the commits after it change documents only. `signoff run
+signoff/lirone_pri.toml --release` on run 07b's database, from the checkout of `8ff6567`, ended with
+`SIGNOFF PASS lirone_pri: 31 passed`, with the lock compared, the committed views equal to the built ones and
+the six release faults of the project's own checks each caught.
+
+| View | Size (run 07b) | Where |
+|---|---|---|
+| `lirone_pri.gds` | 62.5 MB | `build/handoff/`, from `make handoff` |
+| `lirone_pri.v` | 5.9 MB | `build/handoff/` |
+| `lirone_pri_slow.spef`, `_typical`, `_fast` | 69.7 MB each | `build/handoff/` |
+| `lirone_pri.lef` | 54 kB | `handoff/` (committed) and `build/handoff/` |
+| `lirone_pri_slow.lib`, `_typical`, `_fast` | 248 kB each | `handoff/` and `build/handoff/` |
+| `lirone_pri_func.sdc`, `lirone_pri_shift.sdc` | 6.1 and 4.4 kB | `handoff/` and `build/handoff/` |
+| `lirone_pri_pins.txt` | 26 kB | `handoff/` and `build/handoff/` |
+| slice script | 21 kB in four files | `build/handoff/slices/`, from `flow/` and `scripts/` |
+
+`doc/integration.rst` gives the outline, pins, power, clocks, resets, scan, timing views and what was run
+on the views. What stays open at release is listed below; none of it is a failing check.
 
 RTL freeze is declared. The RTL has stood unchanged since commit `3fecb14`, and from now on a change to it
 needs a reason from a sign-off report, a review row or a failing test (lirone-PRI specification, RTL freeze).
@@ -69,8 +92,8 @@ Closed:
 - The project's own checks on the final database: the bit-slice check, the clock check, the Vt and utilization
   check, the floorplan and scan check, the scan shift simulation and the four-state run. Each is registered
   as a release fault that plants the bad input on which it must fail.
-- CI (`.ci/run`, which calls `make ci`) passes on a clean checkout of `e1c42b6` with an empty HOME, in
-  16 min 49 s, while a routing run shared the machine.
+- CI (`.ci/run`, which calls `make ci`) passes on a clean checkout with an empty HOME; see the last line of
+  Building and testing for the commit and time.
 
 Open:
 
@@ -91,9 +114,10 @@ Open:
 - The ECO stage routes only the nets of changed cells and recovers from DRT-1231 by freeing the nets around
   the blocked pin. The router still passes over the whole die each iteration, so a small ECO is not faster
   than a whole reroute (runs/r07). In run 07b it changed nothing.
-- DRC runs on the sign-off command's sample of windows (36 of 174, and four more draws in runs/r07); power and
-  IR drop of the register files are estimates (4 mW each and their typical-only Liberty). The resolved SDCs
-  in `handoff/` hold at SS only.
+- DRC runs on the sign-off command's sample of 36 of the 174 windows. Four more draws on run 07b's database
+  passed with 0 judged markers and brought the windows read to 104 of 174 (runs/r07); the other 70 were not
+  read. Power and IR drop of the register files are estimates (4 mW each and their typical-only Liberty).
+  The resolved SDCs in `handoff/` hold at SS only.
 
 ## Building and testing
 
