@@ -124,6 +124,8 @@ Open:
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests and regenerates the golden
 vectors, the sign-off command's lock, design, bench, mutants and coverage checks, the four-state reset run,
 synthesis through placement, the early sign-off of the placed database, and the floorplan and scan check.
+On a clean checkout of `d34bdd8` with an empty HOME it passed in 18 min 56 s, most of it placement and the
+mutants.
 
 | Command | What it does |
 |---|---|
