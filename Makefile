@@ -4,6 +4,7 @@
 
 include flow/Makefile
 include flow/back.mk
+include eco/eco.mk
 
 CONFIG := signoff/lirone_pri.toml
 
