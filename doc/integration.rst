@@ -91,12 +91,14 @@ formatter. The west edge carries AHB-Lite, the clocks, the resets and scan, so i
 The east edge carries no pin, and another block can abut it. Place every copy R0, because a flipped copy would
 move the visibility pins off the edge that faces the array or reverse their lane order.
 
-The block's signals route on M2 to M7 (run 07b: 61.6 mm of wire on M2, 77.2 on M3, 56.7 on M4, 10.9 on M5,
-32.6 on M6 and 0.1 on M7), its clock nets on M4 to M7, and its cells use M1. Its grid has M1 and M2 rails,
-M5, M6 and M7 straps, and the M8 and M9 straps that are its supply pins. The abstract obstructs M1 to M9 over
-the whole block, so the chip routes no signal across it and reaches the signal pins only at the edges. Keep
-the chip's M4 free in front of the west pins and its M5 in front of the north and south pins. The block keeps
-its cells 2.16 um inside its die on every edge, so the chip's cells need no halo around it.
+The block's signals route on M2 to M7 (run 07b: 61.6 mm of wire on M2, 77.2 on M3, 56.7 on M4, 10.9 on M5, 32.6
+on M6 and 0.1 on M7), its clock nets on M4 to M7, and its cells use M1. Its grid has M1 and M2 rails, M5, M6
+and M7 straps, and the M8 and M9 straps that are its supply pins. The abstract obstructs M1 to M9 over the full
+height from the west edge to x = 286.74 um, the east edge of the core, so the chip routes no signal across the
+block and reaches the signal pins only at the edges. The 2.16 um east margin beyond it holds no shape of the
+block and is not obstructed. Keep the chip's M4 free in front of the west pins and its M5 in front of the north
+and south pins. The block keeps its cells 2.16 um inside its die on every edge, so the chip's cells need no
+halo around it.
 
 
 Pins
@@ -228,20 +230,21 @@ and M9 run over the strip they must match the pitch and place below.
    * - Figure
      - VDD
      - VSS
-   * - Mean current on ``test=workload`` at TT (105.3 mW at 0.70 V)
+   * - Mean current on ``test=workload`` at TT (104.8 mW at 0.70 V)
      - 150 mA
      - 150 mA
-   * - Drop inside the block, from its M9 pins to the worst cell (at the model table)
+   * - Drop inside the block, from its M9 pins to the worst cell
      - 8.08 mV, 1.15 %
      - 8.54 mV, 1.22 %
    * - Left of the specification's 2 % for the chip's grid up to the block's pins
      - 5.92 mV, 0.85 %
      - 5.46 mV, 0.78 %
 
-The drops of the two levels add, so the block takes the share in the second row. That drop was computed
-with every M9 pin shape held at the supply, and a chip grid that feeds fewer of them raises it. The current
-and the drop rest on the specification's estimate of 4 mW for each register file and on their typical-only
-Liberty, which together make 85.6 mW of the 104.8 mW, so both are estimates.
+The worst cells are register-file clock buffers just above the banks, that of lane 3's bank B on VDD and that
+of lane 0's bank A on VSS. The drops of the two levels add, so the block takes the share in the second row.
+That drop was computed with every M9 pin shape held at the supply, and a chip grid that feeds fewer of them
+raises it. The current and the drop rest on the specification's estimate of 4 mW for each register file and on
+their typical-only Liberty, which together make 85.6 mW of the 104.8 mW, so both are estimates.
 
 
 Clocks
@@ -274,11 +277,11 @@ delay-matched tap for each lane column. The register files hang on the same taps
      - 242.4
      - 174.7 to 263.6
      - 70.5
-     - 56.6 to 68.9
+     - 56.7 to 68.9
 
 The means are the sign-off command's clock arrival figures, and the ranges are the rising-edge
-``min_clock_tree_path`` and ``max_clock_tree_path`` of each Liberty view. The port registers of every lane
-lie within 27.3 ps of the ``clk`` mean at SS. The earliest ``clk`` arrival is at the register files, which
+``min_clock_tree_path`` and ``max_clock_tree_path`` of each Liberty view. Every ``clk`` port register lies
+within 27.3 ps of the ``clk`` mean at SS. The earliest ``clk`` arrival is at the register files, which
 the tree clocks ahead of their slice registers.
 
 Every port budget counts from the mean arrival at the block's registers, not from the pin. Your tree must
@@ -363,10 +366,11 @@ inputs and the clock-to-output arcs of the outputs against ``clk`` or ``hclk`` a
 paths of the table above. There is no view of the shift mode.
 
 The register files have a typical Liberty view only, which every corner uses with a 10 % derate. No arc of the
-block's views passes through a register file: on the final database no path from an input ends at a
-register-file pin, and no path to an output starts at one (checked at SS with the functional constraints).
-The register files reach the views only as loads on the ``clk`` tree, at their typical pin capacitance in
-every corner. Inside the block they set the power, the IR drop and their own clock lead, which are estimates.
+block's views passes through a register file: on run 06c's final database no path from an input ends at a
+register-file pin, and no path to an output starts at one (checked at SS with the functional constraints, and
+not repeated on run 07b). The register files reach the views only as loads on the ``clk`` tree, at their
+typical pin capacitance in every corner. Inside the block they set the power, the IR drop and their own clock
+lead, which are estimates.
 
 The source constraints (``constraints/func.sdc``, ``constraints/shift.sdc``) count the port delays from the
 mean clock arrival at the registers through a helper of the sign-off command, which you do not have. The
@@ -404,9 +408,9 @@ OpenROAD and the ASAP7 platform of OpenROAD-flow-scripts (``$FLOW_HOME``, by def
 ``check`` runs ``scripts/check_slices.tcl``, which holds the routed database to the sites of the sliced one:
 every sliced register at its scripted site and still fixed, and each read and write-back net carrying only its
 bank pin, its register and at most the next scan input (directly or through hold buffers), over less than
-20 um of routed wire. Run on the scan-stage database of the flow, ``place`` fixed 2,192 sliced registers
-and 290 broadcast receivers, and ``check`` of run 07b's final database found 0 of the 2,192 registers off
-their site and 1,024 nets with the longest at 12.35 um.
+20 um of routed wire. In run 07b the flow's slice stage, which ``place`` runs, fixed 2,192 sliced registers
+and 290 broadcast receivers on the scan-stage database, and the same check of the final database found 0 of
+the 2,192 registers off their site and 1,024 nets with the longest at 12.35 um.
 
 
 What was run
@@ -420,7 +424,8 @@ What was run
      - Run
      - Result
    * - GDS
-     - Sign-off DRC on 36 of the die's 174 windows, and LVS
+     - Sign-off DRC on 36 of the die's 174 windows, and LVS. Four more DRC draws on the same GDS brought the
+       windows read to 104 of 174 (``runs/r07_closure.rst``).
      - pass
    * - Netlist
      - Sign-off equivalence with the synthesized netlist and the RTL, the bench on it, and the scan shift
@@ -430,15 +435,15 @@ What was run
      - Written by OpenROAD and compared with a fresh build by every sign-off run
      - not checked against the GDS
    * - Liberty
-     - Written again by ``make handoff``, equal to the run's own views
+     - Copied by ``make handoff`` from the final views with a two-line header, otherwise equal to them
      - not compared with timing of the netlist and SPEF
    * - SDC
-     - Read alone in a fresh OpenROAD session at SS. Worst slack equals the source's in both modes, and the
-       slack through every port is within 0.04 ps of it.
+     - Read alone in a fresh OpenROAD session at SS. Worst setup slack equals the source's in both modes,
+       worst hold slack is within 0.01 ps of it, and the slack through every port is within 0.04 ps.
      - pass at SS, TT and FF not run
    * - Pin order
-     - Compared with ``flow/pin_order.txt``, and shown to fail on a copy with ``vis_data[31]`` and
-       ``vis_data[32]`` swapped
+     - Compared with ``flow/pin_order.txt``. The comparison was shown to fail on a copy with
+       ``vis_data[31]`` and ``vis_data[32]`` swapped on run 06c's views, and that was not repeated.
      - pass
    * - Bit slices
      - ``place`` and ``check`` as above

@@ -289,7 +289,8 @@ Registers
 =========
 
 All registers are 32 bits at word offsets. Unlisted bits read 0 and ignore writes. The reset values are
-those after ``rst_n``. ``hresetn`` changes no register.
+those after ``rst_n``. ``hresetn`` changes no register. Release 1.1 adds ``INTEG_COUNT`` at 0x018, and the
+map is otherwise the same in both releases.
 
 .. list-table::
    :header-rows: 1
@@ -330,6 +331,12 @@ those after ``rst_n``. ``hresetn`` changes no register.
      - RO
      - 0
      - [15:0] sequence errors in the last ended integration
+   * - 0x018
+     - ``INTEG_COUNT``
+     - RO
+     - 0
+     - [31:0] integrations whose counts have latched since the compute reset, modulo 2^32. Release 1.1
+       only. In release 1.0 the offset is unmapped and reads 0.
    * - 0x020 + 4l
      - ``SAT_COUNT[l]``
      - RO
@@ -356,8 +363,8 @@ those after ``rst_n``. ``hresetn`` changes no register.
      - none
      - Word ``2b+1`` [63:32], ``{phi_acc[15:0], delta_rate[15:0]}``
 
-``b`` runs from 0 to 31. Offsets 0x018, 0x01C, ``SAT_COUNT`` offsets of lanes at or above ``LANES``, and
-everything from 0xA00 to 0xFFF are unmapped.
+``b`` runs from 0 to 31. Offset 0x01C, ``SAT_COUNT`` offsets of lanes at or above ``LANES``, and
+everything from 0xA00 to 0xFFF are unmapped, and so is 0x018 in release 1.0.
 
 ``CONTROL.ENABLE`` starts and stops integration (see Starting and stopping).
 
@@ -401,8 +408,36 @@ engine uses them from the next swap, or from the next rise of ``ENABLE``.
 included, modulo 2^32. Sequence errors taken after ``ENABLE`` rose and before the first tag 0 count in the
 first integration. ``SEQ_ERRORS`` stops at 65535. Both latch when the integration ends.
 ``SAT_COUNT[l]`` counts the integration's beats of lane ``l`` with either half saturated, stops at 65535, and
-latches when the integration's last bank write lands, 9 cycles after the edge at which the integration
-ended. The beat that starts the next integration counts in the next one.
+latches 7 ``clk`` edges after ``BEATS`` and ``SEQ_ERRORS``. After a swap that is the edge on which the
+integration's last bank write lands, and after a stop the last write has landed before it. Every lane latches
+on the same edge. The beat that starts the next integration counts in the next one.
+
+``INTEG_COUNT`` steps by one on the edge on which the ``SAT_COUNT`` registers latch, so a new value means
+that every count of that integration is in place. It steps once for every integration that ends, whether a
+sweep count or a stop ended it, and not for a stop that comes before any tag 0. ``rst_n`` clears it to 0, and
+an integration that the reset interrupts latches no counts and is never counted. ``hresetn`` leaves it
+unchanged, and writes to it are ignored.
+
+Counts of one integration
+-------------------------
+
+``BEATS``, ``SEQ_ERRORS`` and the ``SAT_COUNT`` registers are separate reads, and an integration can end
+between them. In release 1.1, read them in this order to get the counts of one integration:
+
+1. Read ``INTEG_COUNT``.
+2. Read ``BEATS``, ``SEQ_ERRORS`` and each ``SAT_COUNT[l]``.
+3. Read ``INTEG_COUNT`` again.
+
+Keep the counts when the two ``INTEG_COUNT`` values are equal, and otherwise read all of them again. A read
+that ends with ERROR (see Resets) voids the set. Each read samples its register on a ``clk`` edge more than
+7 edges after the previous read did, because the handshake must return to zero between them. A set that an
+end splits therefore always shows two different values of ``INTEG_COUNT``. Each end waits until the
+previous frame has left and its bank is clear, so steps come no closer than about 520 ``clk`` cycles
+(lirone-PRI specification, Stall-free integration). The count then wraps after no less than about 37 minutes
+(``520 * 2^32`` ns), and two equal values never hide a wrap in practice.
+
+Release 1.0 has no ``INTEG_COUNT``. There, read the counts with ``ENABLE`` at 0 after the stop described in
+Starting and stopping.
 
 
 Model window
@@ -460,11 +495,13 @@ leaves the baselines stepped unequally. Reload the model before restarting if th
    * - ``ENABLE`` set with no end pending and no frame being dumped
      - The shadows load, baseline 0 is fetched and ``vis_ready`` rises (see Visibility input).
    * - ``ENABLE`` cleared before any tag 0 was taken
-     - ``vis_ready`` falls. No integration ends and no frame is sent. Counts latch nothing, and any sequence
-       errors taken are dropped when ``ENABLE`` next rises.
+     - ``vis_ready`` falls. No integration ends and no frame is sent. Counts latch nothing, ``INTEG_COUNT``
+       does not step, and any sequence errors taken are dropped when ``ENABLE`` next rises.
    * - ``ENABLE`` cleared during an integration, with the other bank clear
-     - ``vis_ready`` falls and the integration ends at once. The banks swap, ``BEATS`` and ``SEQ_ERRORS``
-       latch, ``SAT_COUNT`` latches 9 cycles later, and the partial integration is sent as a frame.
+     - ``vis_ready`` falls and the integration ends once its last beat has passed the input register. The
+       distributor sends the end down the lanes even when no beat is in flight. The banks swap, ``BEATS``
+       and ``SEQ_ERRORS`` latch, ``SAT_COUNT`` latches and ``INTEG_COUNT`` steps once 7 edges later, and
+       the partial integration is sent as a frame.
    * - ``ENABLE`` cleared during an integration, with the other bank still being dumped
      - ``vis_ready`` falls. The end waits until the other bank is clear and then proceeds as above.
        ``ACTIVE`` stays 1 until it does.
@@ -611,9 +648,11 @@ Requests that meet
      - A write that completes before the ``clk`` edge that takes the swap beat applies to the integration it
        starts. A write whose address phase ends after that edge applies from the next swap. In between,
        either may happen.
-   * - A read of ``BEATS``, ``SEQ_ERRORS`` or ``SAT_COUNT`` and its latch
-     - The read returns the value before or after the latch. ``SAT_COUNT`` latches 9 cycles after the other
-       two, so a read between them sees the new counts and the old saturation counts.
+   * - A read of ``BEATS``, ``SEQ_ERRORS``, ``SAT_COUNT`` or ``INTEG_COUNT`` and its latch
+     - The read returns the value before or after the latch. ``SAT_COUNT`` and ``INTEG_COUNT`` change on one
+       edge, 7 edges after the other two, so a read between them sees the new ``BEATS`` and ``SEQ_ERRORS``
+       with the old ``SAT_COUNT`` and ``INTEG_COUNT``. The sequence in Counts of one integration detects
+       this.
    * - A sequence error in the last sweep of an integration
      - Counted in that integration.
    * - ``ENABLE`` changes

@@ -44,3 +44,115 @@ $(ECO_RESULTS)/1_synth.v: $(ECO_HASH)/synth
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_SRC)/flow/config.mk \
 	  WORK_HOME=$(ECO_FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth 2>&1 | tee $(ECO_LOGS)/synth.log
 	cp $(ECO_RESULTS)/1_2_yosys.v $@
+
+# The ECO's stages run in a root of their own, whose build/flow folders are the ECO's, so
+# that release 1.0's finish, hand-off and check scripts serve it unchanged. The links are
+# relative, so that a copy of the project keeps them inside the copy.
+ECO_ROOT := $(ECO)/root
+ECO_START := $(FINAL)/$(DESIGN).odb
+
+.PHONY: eco-root eco-place eco-route eco-finish eco-views eco-handoff eco-handoff-commit eco-checks eco-scan \
+        eco-xprop eco-signoff
+
+eco-root: $(ECO_ROOT)/.links
+eco-place: $(ECO_STAGE)/e3_place.odb
+eco-route: $(ECO_STAGE)/e6_route.odb
+eco-finish: $(ECO_FINAL)/$(DESIGN).odb
+eco-views: $(ECO_FINAL)/$(DESIGN)_slow.lib
+
+$(ECO_ROOT)/.links: $(ROOT)/eco/eco.mk
+	mkdir -p $(ECO_ROOT)/build/flow $(ECO_STAGE) $(ECO_FINAL) $(ECO_LOGS) $(ECO)/reports $(ECO)/handoff $(ECO)/handoff_work
+	cd $(ECO_ROOT) && for dir in flow constraints scripts tests eco; do ln -sfn ../../../$$dir $$dir; done
+	cd $(ECO_ROOT) && ln -sfn ../src/rtl rtl && ln -sfn ../src/tb tb
+	cd $(ECO_ROOT)/build && ln -sfn ../../handoff handoff
+	cd $(ECO_ROOT)/build/flow && ln -sfn ../../../stages stages && ln -sfn ../../../final final && \
+	  ln -sfn ../../../reports reports && ln -sfn ../../../logs logs && ln -sfn ../../../flow/results results && \
+	  ln -sfn ../../../handoff_work handoff
+	cd $(ECO_STAGE) && ln -sfn ../../flow/stages/3_2_slices.odb 3_2_slices.odb
+	touch $@
+
+# Run one ECO stage from the project root
+define run_eco
+@mkdir -p $(ECO_STAGE) $(ECO_LOGS)
+@rm -f $@
+@echo "== eco $(1)"
+cd $(ROOT) && $(2) openroad -no_init -exit eco/$(1).tcl 2>&1 | tee $(ECO_LOGS)/$(1)$(3).log
+@test -f $@
+endef
+
+# Cones of the new and changed registers, from the reference netlist
+$(ECO_HASH)/cones: $(ECO_RESULTS)/1_synth.v $(ECO_START) $(ROOT)/eco/cones.tcl $(COMMON) FORCE
+	$(call update_hash)
+
+$(ECO_STAGE)/e1_cones.tcl: $(ECO_HASH)/cones $(ECO_ROOT)/.links
+	$(call run_eco,cones)
+
+# Cells added to release 1.0's final database, dead gates swept
+$(ECO_HASH)/patch: $(ECO_STAGE)/e1_cones.tcl $(ECO_START) $(ROOT)/eco/patch.tcl $(COMMON) FORCE
+	$(call update_hash)
+
+$(ECO_STAGE)/e2_patch.odb: $(ECO_HASH)/patch
+	$(call run_eco,patch)
+
+# New cells placed among the locked ones and joined to a scan chain
+$(ECO_HASH)/place: $(ECO_STAGE)/e2_patch.odb $(ROOT)/eco/place.tcl $(COMMON) $(SDC) FORCE
+	$(call update_hash)
+
+$(ECO_STAGE)/e3_place.odb: $(ECO_HASH)/place
+	$(call run_eco,place)
+
+$(ECO_STAGE)/e3_place_nets.txt: $(ECO_STAGE)/e3_place.odb
+
+# Only the changed nets routed, every other net held
+$(ECO_HASH)/route: $(ECO_STAGE)/e3_place.odb $(ECO_STAGE)/e3_place_nets.txt $(ROOT)/eco/route.tcl $(COMMON) FORCE
+	$(call update_hash)
+
+$(ECO_STAGE)/e4_route.odb: $(ECO_HASH)/route
+	$(call run_eco,route,ECO_ROUTE_IN=$(ECO_STAGE)/e3_place.odb ECO_ROUTE_NETS=$(ECO_STAGE)/e3_place_nets.txt \
+	  ECO_ROUTE_OUT=$@ ECO_ROUTE_WORK=$(ECO)/route_1,_1)
+
+# Timing repair on the extracted design: hold buffers and Vt swaps
+$(ECO_HASH)/repair: $(ECO_STAGE)/e4_route.odb $(ROOT)/eco/repair.tcl $(ROOT)/flow/hold_buffers.tcl $(COMMON) \
+                    $(SDC) $(SHIFT_SDC) FORCE
+	$(call update_hash)
+
+$(ECO_STAGE)/e5_repair.odb: $(ECO_HASH)/repair
+	$(call run_eco,repair)
+
+$(ECO_STAGE)/e5_repair_nets.txt: $(ECO_STAGE)/e5_repair.odb
+
+# The repair's nets routed the same way
+$(ECO_HASH)/reroute: $(ECO_STAGE)/e5_repair.odb $(ECO_STAGE)/e5_repair_nets.txt $(ROOT)/eco/route.tcl $(COMMON) FORCE
+	$(call update_hash)
+
+$(ECO_STAGE)/e6_route.odb: $(ECO_HASH)/reroute
+	$(call run_eco,route,ECO_ROUTE_IN=$(ECO_STAGE)/e5_repair.odb ECO_ROUTE_NETS=$(ECO_STAGE)/e5_repair_nets.txt \
+	  ECO_ROUTE_OUT=$@ ECO_ROUTE_WORK=$(ECO)/route_2,_2)
+
+# Every row filled again, under the name that release 1.0's finish script reads
+$(ECO_HASH)/fill: $(ECO_STAGE)/e6_route.odb $(ROOT)/eco/fill.tcl $(COMMON) FORCE
+	$(call update_hash)
+
+$(ECO_STAGE)/6_1_eco.odb: $(ECO_HASH)/fill
+	$(call run_eco,fill)
+
+# Fill, final database, GDS, netlist, abstract and parasitics, by release 1.0's script in the ECO's root
+$(ECO_HASH)/finish: $(ECO_STAGE)/6_1_eco.odb $(ROOT)/flow/finish.tcl $(REPORT) $(COMMON) $(SDC) FORCE
+	$(call update_hash)
+
+$(ECO_FINAL)/$(DESIGN).odb: $(ECO_HASH)/finish
+	@rm -f $@
+	cd $(ECO_ROOT) && openroad -no_init -exit flow/finish.tcl 2>&1 | tee $(ECO_LOGS)/finish.log
+	@test -f $@
+
+$(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/$(DESIGN).lef $(ECO_FINAL)/$(DESIGN).v \
+$(ECO_FINAL)/$(DESIGN)_slow.spef $(ECO_FINAL)/$(DESIGN)_typical.spef $(ECO_FINAL)/$(DESIGN)_fast.spef: \
+  $(ECO_FINAL)/$(DESIGN).odb
+
+$(ECO_FINAL)/$(DESIGN)_slow.lib: $(ECO_FINAL)/$(DESIGN).odb
+	cd $(ECO_ROOT) && for corner in slow typical fast; do \
+	  LIBERTY_CORNER=$$corner openroad -no_init -exit flow/finish.tcl 2>&1 | tee $(ECO_LOGS)/views_$$corner.log || exit 1; \
+	done
+	@test -f $@
+
+$(ECO_FINAL)/$(DESIGN)_typical.lib $(ECO_FINAL)/$(DESIGN)_fast.lib: $(ECO_FINAL)/$(DESIGN)_slow.lib

@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+# lirone_pri DEF splice for ECO routing
+
+import sys
+
+ENTRY_SECTIONS = ("VIAS", "NETS")
+
+
+def read_def(path):
+    """Split a DEF into its plain lines and the entries of VIAS and NETS, by name."""
+    plain = []
+    entries = {section: {} for section in ENTRY_SECTIONS}
+    section = None
+    entry = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if section is None:
+                if words and words[0] in ENTRY_SECTIONS and words[-1] == ";":
+                    section = words[0]
+                plain.append(line)
+                continue
+            if entry is None and words[:2] == ["END", section]:
+                section = None
+                plain.append(line)
+                continue
+            if entry is None:
+                if words[:1] != ["-"]:
+                    raise SystemExit(f"{path}: unexpected line in {section}: {line.strip()}")
+                entry = [words[1], line]
+            else:
+                entry.append(line)
+            if line.rstrip().endswith(";"):
+                name, text = entry[0], "".join(entry[1:])
+                if name in entries[section]:
+                    raise SystemExit(f"{path}: {section} lists {name} twice")
+                entries[section][name] = text
+                entry = None
+    if section is not None:
+        raise SystemExit(f"{path}: {section} has no END")
+    return plain, entries
+
+
+def read_names(path):
+    with open(path) as stream:
+        return [line.strip() for line in stream if line.strip()]
+
+
+def splice(base_path, routed_path, names_path, out_path):
+    """Write the routed nets and the vias made for them as a DEF to read over the base."""
+    base_plain, base = read_def(base_path)
+    _, routed = read_def(routed_path)
+    names = read_names(names_path)
+
+    # Keep the vias of the base and add only the router's new ones
+    new_vias = {}
+    for name, text in routed["VIAS"].items():
+        if name not in base["VIAS"]:
+            new_vias[name] = text
+        elif text != base["VIAS"][name]:
+            raise SystemExit(f"via {name} differs between {base_path} and {routed_path}")
+
+    missing = [name for name in names if name not in routed["NETS"]]
+    if missing:
+        raise SystemExit(f"{routed_path} lacks {len(missing)} listed nets, first {missing[0]}")
+
+    header = []
+    for line in base_plain:
+        header.append(line)
+        if line.startswith("UNITS"):
+            break
+    with open(out_path, "w") as out:
+        out.writelines(header)
+        out.write(f"VIAS {len(new_vias)} ;\n")
+        out.writelines(new_vias.values())
+        out.write("END VIAS\n")
+        out.write(f"NETS {len(names)} ;\n")
+        out.writelines(routed["NETS"][name] for name in names)
+        out.write("END NETS\nEND DESIGN\n")
+    print(f"Spliced {len(names)} nets and {len(new_vias)} new vias into {out_path}")
+
+
+def compare(before_path, after_path, names_path):
+    """Fail unless everything but the listed nets' entries is the same in both DEFs."""
+    before_plain, before = read_def(before_path)
+    after_plain, after = read_def(after_path)
+    listed = set(read_names(names_path))
+    faults = []
+
+    # Every line outside VIAS and NETS, the power grid, cells and pins included
+    if before_plain != after_plain:
+        kept = set(after_plain)
+        changed = [line for line in before_plain if line not in kept]
+        faults.append(f"{len(changed)} lines outside VIAS and NETS differ, first: "
+                      f"{changed[0].strip() if changed else 'section counts'}")
+
+    for name, text in before["VIAS"].items():
+        if after["VIAS"].get(name) != text:
+            faults.append(f"via {name} changed")
+
+    if set(before["NETS"]) != set(after["NETS"]):
+        faults.append("the set of nets changed")
+    held = [name for name in before["NETS"] if name not in listed]
+    changed = [name for name in held if after["NETS"].get(name) != before["NETS"][name]]
+    for name in changed[:10]:
+        faults.append(f"held net {name} changed")
+    print(f"Held nets compared: {len(held)}, identical {len(held) - len(changed)}, changed {len(changed)}")
+    for fault in faults:
+        print(f"Held check: {fault}")
+    if faults:
+        raise SystemExit(1)
+
+
+if __name__ == "__main__":
+    commands = {"splice": (splice, 4), "compare": (compare, 3)}
+    if len(sys.argv) < 2 or sys.argv[1] not in commands or len(sys.argv) != commands[sys.argv[1]][1] + 2:
+        raise SystemExit("usage: splice_def.py splice BASE.def ROUTED.def NETS.txt OUT.def\n"
+                         "       splice_def.py compare BEFORE.def AFTER.def NETS.txt")
+    commands[sys.argv[1]][0](*sys.argv[2:])
