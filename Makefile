@@ -8,16 +8,18 @@ include eco/eco.mk
 
 CONFIG := signoff/lirone_pri.toml
 
-.PHONY: help ci test model golden xprop scan early signoff handoff handoff-commit image
+.PHONY: help ci test model golden xprop scan early signoff handoff handoff-commit image release
 
 help:
 	@echo "make test      lock, design, bench, mutants and coverage on the RTL (the CI test command runs 'make ci')"
-	@echo "make ci        everything that CI runs: model, bench, mutants, coverage, four-state run, flow to placement, early sign-off, floorplan check"
+	@echo "make ci        everything that CI runs: model, bench, mutants, coverage, release 1.1's bench and mutants, four-state run, flow to placement, early sign-off, floorplan check"
 	@echo "make place     synthesis, floorplan and placement"
 	@echo "make finish    clock tree, routing, ECO and the final database, GDS, LEF and netlist"
 	@echo "make handoff   the hand-off views in build/handoff: GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, slice script"
 	@echo "make handoff-commit  make handoff, then copy its LEF, Liberty, SDC and pin order into handoff/ for committing"
 	@echo "make signoff   the whole sign-off run and the own layout checks"
+	@echo "make eco-signoff  release 1.1: the INTEG_COUNT ECO on release 1.0's final database, its views, checks and sign-off"
+	@echo "make release   both releases: make signoff, then make eco-signoff"
 
 # Reference model self-tests, and the golden vectors it generates must equal the committed ones
 model:
@@ -42,7 +44,7 @@ scan: $(FINAL)/$(DESIGN).odb
 early: $(STAGES)/3_3_place.odb
 	signoff run $(CONFIG) --early $(STAGES)/3_3_place.odb --out build/signoff/early
 
-ci: golden test xprop place early check-floorplan
+ci: golden test eco-test xprop place early check-floorplan
 
 handoff: $(HANDOFF)/SHA256SUMS
 
@@ -65,3 +67,7 @@ image: $(FINAL)/$(DESIGN).odb
 	openroad -no_init -exit build/image/def.tcl
 	klayout -zz -r scripts/layout_image.py -rd layout=build/image/final.def -rd image=doc/layout.png \
 	  -rd lefs="$(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_64x64.lef"
+
+# Release 1.0, then release 1.1 by ECO on its final database
+release: signoff
+	$(MAKE) --no-print-directory eco-signoff

@@ -7,7 +7,8 @@ through it: area and pin counts against the floorplan, timing budgets across bou
 clock and power plans, and the design's own hazards. Only faults that could be shown with a failing case
 were kept, and the architecture was changed for each. Rows R1 to R14 come from the first review. Rows R15
 to R19 come from a second review of the corrected architecture. A later change to the architecture gets the
-same review and adds its rows here.
+same review and adds its rows here. Rows R20 to R23 come from the review of release 1.1, the ``INTEG_COUNT``
+register that an ECO adds to release 1.0's routed database (lirone-PRI specification, Release 1.1).
 
 The bench runs in the last column all pass on the RTL and on the synthesized and final netlists
 (``gatesim``), and the layout checks that the rows name (slack, crossings on the final netlist,

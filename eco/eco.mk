@@ -13,7 +13,7 @@ ECO_COPIED  := $(RTL) $(sort $(wildcard $(ROOT)/tb/*.sv)) $(ROOT)/design.json $(
                $(SHIFT_SDC) $(sort $(wildcard $(ROOT)/tests/cases/golden/*)) $(ROOT)/doc/specification.rst \
                $(sort $(wildcard $(ROOT)/model/*.py))
 
-.PHONY: eco-copy eco-synth
+.PHONY: eco-copy eco-synth eco-test
 
 eco-copy:  $(ECO_SRC)/.patched
 eco-synth: $(ECO_RESULTS)/1_synth.v
@@ -31,6 +31,10 @@ $(ECO_SRC)/.patched: $(ECO_HASH)/copy
 	cd $(ECO_SRC) && find . -type f ! -name '.*' | sort | xargs sha256sum > $@
 
 $(ECO_SRC)/.synth_inputs: $(ECO_SRC)/.patched
+
+# Lock, design, bench and mutants of the patched copy, for CI
+eco-test: $(ECO_SRC)/.patched
+	signoff run signoff/lirone_pri_eco.toml --only lock,design,bench,mutants -j 4 --out build/signoff/eco_function
 
 # Reference netlist of the patched RTL, synthesized with release 1.0's settings
 $(ECO_HASH)/synth: $(ECO_SRC)/.synth_inputs FORCE
@@ -62,13 +66,13 @@ eco-views: $(ECO_FINAL)/$(DESIGN)_slow.lib
 
 $(ECO_ROOT)/.links: $(ROOT)/eco/eco.mk
 	mkdir -p $(ECO_ROOT)/build/flow $(ECO_STAGE) $(ECO_FINAL) $(ECO_LOGS) $(ECO)/reports $(ECO)/handoff $(ECO)/handoff_work
-	cd $(ECO_ROOT) && for dir in flow constraints scripts tests eco; do ln -sfn ../../../$$dir $$dir; done
+	cd $(ECO_ROOT) && for dir in flow constraints scripts tests eco Makefile; do ln -sfn ../../../$$dir $$dir; done
 	cd $(ECO_ROOT) && ln -sfn ../src/rtl rtl && ln -sfn ../src/tb tb
 	cd $(ECO_ROOT)/build && ln -sfn ../../handoff handoff
 	cd $(ECO_ROOT)/build/flow && ln -sfn ../../../stages stages && ln -sfn ../../../final final && \
 	  ln -sfn ../../../reports reports && ln -sfn ../../../logs logs && ln -sfn ../../../flow/results results && \
 	  ln -sfn ../../../handoff_work handoff
-	cd $(ECO_STAGE) && ln -sfn ../../flow/stages/3_2_slices.odb 3_2_slices.odb
+	cd $(ECO_STAGE) && ln -sfn ../../flow/stages/3_2_slices.odb 3_2_slices.odb && ln -sfn e3_place.odb 3_3_place.odb
 	touch $@
 
 # Run one ECO stage from the project root
@@ -104,7 +108,8 @@ $(ECO_STAGE)/e3_place.odb: $(ECO_HASH)/place
 $(ECO_STAGE)/e3_place_nets.txt: $(ECO_STAGE)/e3_place.odb
 
 # Only the changed nets routed, every other net held
-$(ECO_HASH)/route: $(ECO_STAGE)/e3_place.odb $(ECO_STAGE)/e3_place_nets.txt $(ROOT)/eco/route.tcl $(COMMON) FORCE
+$(ECO_HASH)/route: $(ECO_STAGE)/e3_place.odb $(ECO_STAGE)/e3_place_nets.txt $(ROOT)/eco/route.tcl $(ROOT)/eco/splice_def.py \
+                   $(COMMON) FORCE
 	$(call update_hash)
 
 $(ECO_STAGE)/e4_route.odb: $(ECO_HASH)/route
@@ -122,7 +127,8 @@ $(ECO_STAGE)/e5_repair.odb: $(ECO_HASH)/repair
 $(ECO_STAGE)/e5_repair_nets.txt: $(ECO_STAGE)/e5_repair.odb
 
 # The repair's nets routed the same way
-$(ECO_HASH)/reroute: $(ECO_STAGE)/e5_repair.odb $(ECO_STAGE)/e5_repair_nets.txt $(ROOT)/eco/route.tcl $(COMMON) FORCE
+$(ECO_HASH)/reroute: $(ECO_STAGE)/e5_repair.odb $(ECO_STAGE)/e5_repair_nets.txt $(ROOT)/eco/route.tcl \
+                     $(ROOT)/eco/splice_def.py $(COMMON) FORCE
 	$(call update_hash)
 
 $(ECO_STAGE)/e6_route.odb: $(ECO_HASH)/reroute
@@ -156,3 +162,25 @@ $(ECO_FINAL)/$(DESIGN)_slow.lib: $(ECO_FINAL)/$(DESIGN).odb
 	@test -f $@
 
 $(ECO_FINAL)/$(DESIGN)_typical.lib $(ECO_FINAL)/$(DESIGN)_fast.lib: $(ECO_FINAL)/$(DESIGN)_slow.lib
+
+# Hand-off views and own checks of the ECO's database, by release 1.0's rules run in the
+# ECO's root. The built views count as new, so that make there never turns to the flow.
+ECO_VIEWS := $(addprefix $(ECO_ROOT)/build/flow/final/$(DESIGN),.odb .gds .lef .v _slow.spef _typical.spef \
+               _fast.spef _slow.lib _typical.lib _fast.lib) $(ECO_ROOT)/build/flow/stages/3_3_place.odb
+ECO_MAKE := $(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(ECO_ROOT)/Makefile ROOT=$(ECO_ROOT) \
+            $(addprefix -o ,$(ECO_VIEWS))
+
+eco-handoff: $(ECO_FINAL)/$(DESIGN)_slow.lib
+	$(ECO_MAKE) handoff
+
+# Committed copies of release 1.1's small text views, apart from release 1.0's
+eco-handoff-commit: eco-handoff
+	mkdir -p handoff/release-1.1
+	cd $(ECO)/handoff && cp $(notdir $(HANDOFF_TEXT)) $(ROOT)/handoff/release-1.1/
+
+eco-checks: $(ECO_FINAL)/$(DESIGN)_slow.lib
+	$(ECO_MAKE) checks check-floorplan scan xprop
+
+# Release 1.1's sign-off on the ECO's database
+eco-signoff: eco-handoff eco-checks
+	signoff run signoff/lirone_pri_eco.toml -j 4 $(SIGNOFF_FLAGS)

@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 # lirone_pri DEF splice for ECO routing
 
+import re
 import sys
 
 ENTRY_SECTIONS = ("VIAS", "NETS")
+CONNECTIONS = re.compile(r"^(\s*- \S+)((?:\s+\(\s*\S+\s+\S+\s*\))*)")
+WIRING = re.compile(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b")
 
 
 def read_def(path):
@@ -46,8 +49,9 @@ def read_names(path):
         return [line.strip() for line in stream if line.strip()]
 
 
-def splice(base_path, routed_path, names_path, out_path):
-    """Write the routed nets and the vias made for them as a DEF to read over the base."""
+def splice(base_path, routed_path, names_path, names_out_path, wiring_out_path):
+    """Write the listed nets, once bare and once with their routes and the router's new vias,
+    as two DEFs to read over the base."""
     base_plain, base = read_def(base_path)
     _, routed = read_def(routed_path)
     names = read_names(names_path)
@@ -69,21 +73,37 @@ def splice(base_path, routed_path, names_path, out_path):
         header.append(line)
         if line.startswith("UNITS"):
             break
-    with open(out_path, "w") as out:
+    with open(names_out_path, "w") as out:
+        out.writelines(header)
+        out.write(f"NETS {len(names)} ;\n")
+        out.writelines(f"    - {name} ;\n" for name in names)
+        out.write("END NETS\nEND DESIGN\n")
+
+    # Leave out the connections, which are in the base already
+    with open(wiring_out_path, "w") as out:
         out.writelines(header)
         out.write(f"VIAS {len(new_vias)} ;\n")
         out.writelines(new_vias.values())
         out.write("END VIAS\n")
         out.write(f"NETS {len(names)} ;\n")
-        out.writelines(routed["NETS"][name] for name in names)
+        out.writelines(CONNECTIONS.sub(r"\1", routed["NETS"][name], count=1) for name in names)
         out.write("END NETS\nEND DESIGN\n")
-    print(f"Spliced {len(names)} nets and {len(new_vias)} new vias into {out_path}")
+    print(f"Spliced {len(names)} nets and {len(new_vias)} new vias into {wiring_out_path}")
 
 
-def compare(before_path, after_path, names_path):
-    """Fail unless everything but the listed nets' entries is the same in both DEFs."""
+def split_wiring(text):
+    """Connections and properties of a net entry, and its wiring."""
+    found = WIRING.search(text)
+    if found is None:
+        return text.rstrip().rstrip(";").rstrip(), ""
+    return text[:found.start()].rstrip(), text[found.start():]
+
+
+def compare(before_path, after_path, routed_path, names_path):
+    """Fail unless only the listed nets' wiring changed, and to the router's wiring."""
     before_plain, before = read_def(before_path)
     after_plain, after = read_def(after_path)
+    _, routed = read_def(routed_path)
     listed = set(read_names(names_path))
     faults = []
 
@@ -105,15 +125,29 @@ def compare(before_path, after_path, names_path):
     for name in changed[:10]:
         faults.append(f"held net {name} changed")
     print(f"Held nets compared: {len(held)}, identical {len(held) - len(changed)}, changed {len(changed)}")
-    for fault in faults:
-        print(f"Held check: {fault}")
+
+    # Listed nets keep their connections and take the router's wiring
+    spliced = 0
+    for name in sorted(listed):
+        head_before, _ = split_wiring(before["NETS"].get(name, ""))
+        head_after, wiring_after = split_wiring(after["NETS"].get(name, ""))
+        _, wiring_routed = split_wiring(routed["NETS"].get(name, ""))
+        if head_after != head_before:
+            faults.append(f"listed net {name} changed its connections")
+        elif wiring_after != wiring_routed:
+            faults.append(f"listed net {name} differs from the routed wiring")
+        else:
+            spliced += 1
+    print(f"Listed nets with the routed wiring and their own connections: {spliced} of {len(listed)}")
+    for fault in faults[:20]:
+        print(f"Splice check: {fault}")
     if faults:
         raise SystemExit(1)
 
 
 if __name__ == "__main__":
-    commands = {"splice": (splice, 4), "compare": (compare, 3)}
+    commands = {"splice": (splice, 5), "compare": (compare, 4)}
     if len(sys.argv) < 2 or sys.argv[1] not in commands or len(sys.argv) != commands[sys.argv[1]][1] + 2:
-        raise SystemExit("usage: splice_def.py splice BASE.def ROUTED.def NETS.txt OUT.def\n"
-                         "       splice_def.py compare BEFORE.def AFTER.def NETS.txt")
+        raise SystemExit("usage: splice_def.py splice BASE.def ROUTED.def NETS.txt NAMES_OUT.def WIRING_OUT.def\n"
+                         "       splice_def.py compare BEFORE.def AFTER.def ROUTED.def NETS.txt")
     commands[sys.argv[1]][0](*sys.argv[2:])
