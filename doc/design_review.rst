@@ -159,6 +159,44 @@ runs are described in lirone-PRI specification, Verification, and the sign-off c
      - One ordinary flip-flop after each synchronizer gives the internal reset, and each pin is the AND of
        two flip-flops. A transfer can complete on the first edge after ``rst_n`` falls, and none after.
      - ``+test=reset_clk``, ``signoff run`` slack and crossings, ``tests/xprop``
+   * - R20
+     - The ECO repaired only the cells it added. Release 1.0 holds +3.6 ps of hold at FF on
+       ``u_dump.clear_entry_q[5]/SI`` in the west block, where the count goes, and routing a block again on
+       its guides moved slack by up to 7 ps. A 4 ps shift of that capture clock would leave a hold miss that
+       nothing mends.
+     - High
+     - ``eco/repair.tcl`` repairs every endpoint that the ECO takes below its target, release 1.0's paths
+       included, with hold buffers and Vt swaps of equal footprint. Each is counted in the goals.
+     - ``signoff run signoff/lirone_pri_eco.toml`` slack in both modes at SS, TT and FF, with the ten worst
+       paths before and after in ``runs/r08_eco.rst``
+   * - R21
+     - With nets rerouted bounded at 1 %, run 06c's recovery from DRT-1231 freed about 163 nets a stop, and a
+       whole-block fallback after three stops routes every net again. The router also moves neighbouring
+       wires.
+     - Medium
+     - Every net that the ECO does not change is held as special wiring in a scratch session read from the
+       DEF, only the changed nets are routed and spliced back, and there is no whole-block fallback. A
+       marker on a blocked pin frees only the held nets that it names.
+     - The ``frozen`` check's ``nets_rerouted`` against its goal, ``eco/route.tcl``'s comparison of every held
+       net, and the route log in ``runs/r08_eco.rst``
+   * - R22
+     - A count clocked from the distributor's gate, which opens on the swap beat's first edge, steps seven
+       edges before the saturation counts latch, or never. A read in between sees a new count with old
+       saturation counts, and equivalence with the patched RTL fails. A lane's gate opens on the right edge
+       but lies in another column.
+     - Medium
+     - The count has its own clock gate beside it, fed from the west block's ``clk`` branch and enabled by
+       the saturation-count latch or the compute reset.
+     - ``+test=saturate`` (``INTEG_COUNT`` and ``SAT_COUNT`` read around every latch, at every distance from
+       0 to 43 cycles), ``signoff run`` equivalence on the ECO's netlist, ``scripts/check_clocks.tcl`` on the
+       ECO's database
+   * - R23
+     - A 16-bit count wraps after about 34 ms at ``SWEEP_BEATS`` 8 and ``INTEG_SWEEPS`` 1, so a driver stalled
+       that long reads two equal counts around counts of different integrations.
+     - Low
+     - The count is 32 bits, which wraps after about 37 minutes at the shortest integration.
+     - ``+test=registers`` (300 integrations at 8 and 1 with ``hresetn`` pulses, then ``rst_n`` and counting
+       again)
 
 The first review also settled lesser points. Configuration written during an integration is shadowed until
 the next swap. ``ENABLE`` resets to 0 and holds ``vis_ready`` low until software has reloaded the model.
