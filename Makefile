@@ -44,7 +44,10 @@ scan: $(FINAL)/$(DESIGN).odb
 early: $(STAGES)/3_3_place.odb
 	signoff run $(CONFIG) --early $(STAGES)/3_3_place.odb --out build/signoff/early
 
-ci: golden test eco-test xprop place early check-floorplan
+# The benches of both releases run side by side, each printing when it ends
+ci: golden
+	$(MAKE) --no-print-directory -j 2 --output-sync=target test eco-test
+	$(MAKE) --no-print-directory xprop place early check-floorplan
 
 handoff: $(HANDOFF)/SHA256SUMS
 

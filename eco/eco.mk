@@ -50,8 +50,9 @@ $(ECO_RESULTS)/1_synth.v: $(ECO_HASH)/synth
 	cp $(ECO_RESULTS)/1_2_yosys.v $@
 
 # The ECO's stages run in a root of their own, whose build/flow folders are the ECO's, so
-# that release 1.0's finish, hand-off and check scripts serve it unchanged. The links are
-# relative, so that a copy of the project keeps them inside the copy.
+# that release 1.0's finish, hand-off and check scripts serve it unchanged. The links within
+# build/ are relative, so that a copy of the project writes only inside the copy. The scripts
+# are read from the checkout, since build/ may be a link to a folder elsewhere.
 ECO_ROOT := $(ECO)/root
 ECO_START := $(FINAL)/$(DESIGN).odb
 
@@ -66,7 +67,7 @@ eco-views: $(ECO_FINAL)/$(DESIGN)_slow.lib
 
 $(ECO_ROOT)/.links: $(ROOT)/eco/eco.mk
 	mkdir -p $(ECO_ROOT)/build/flow $(ECO_STAGE) $(ECO_FINAL) $(ECO_LOGS) $(ECO)/reports $(ECO)/handoff $(ECO)/handoff_work
-	cd $(ECO_ROOT) && for dir in flow constraints scripts tests eco Makefile; do ln -sfn ../../../$$dir $$dir; done
+	cd $(ECO_ROOT) && for dir in flow constraints scripts tests eco Makefile; do ln -sfn $(ROOT)/$$dir $$dir; done
 	cd $(ECO_ROOT) && ln -sfn ../src/rtl rtl && ln -sfn ../src/tb tb
 	cd $(ECO_ROOT)/build && ln -sfn ../../handoff handoff
 	cd $(ECO_ROOT)/build/flow && ln -sfn ../../../stages stages && ln -sfn ../../../final final && \
@@ -131,9 +132,15 @@ $(ECO_HASH)/reroute: $(ECO_STAGE)/e5_repair.odb $(ECO_STAGE)/e5_repair_nets.txt 
                      $(ROOT)/eco/splice_def.py $(COMMON) FORCE
 	$(call update_hash)
 
+# A repair that changed no net leaves nothing to route
 $(ECO_STAGE)/e6_route.odb: $(ECO_HASH)/reroute
-	$(call run_eco,route,ECO_ROUTE_IN=$(ECO_STAGE)/e5_repair.odb ECO_ROUTE_NETS=$(ECO_STAGE)/e5_repair_nets.txt \
-	  ECO_ROUTE_OUT=$@ ECO_ROUTE_WORK=$(ECO)/route_2,_2)
+	if [ -s $(ECO_STAGE)/e5_repair_nets.txt ]; then \
+	  cd $(ROOT) && ECO_ROUTE_IN=$(ECO_STAGE)/e5_repair.odb ECO_ROUTE_NETS=$(ECO_STAGE)/e5_repair_nets.txt \
+	  ECO_ROUTE_OUT=$@ ECO_ROUTE_WORK=$(ECO)/route_2 openroad -no_init -exit eco/route.tcl 2>&1 | tee $(ECO_LOGS)/route_2.log; \
+	else \
+	  echo "No net changed in the repair" | tee $(ECO_LOGS)/route_2.log && cp $(ECO_STAGE)/e5_repair.odb $@; \
+	fi
+	@test -f $@
 
 # Every row filled again, under the name that release 1.0's finish script reads
 $(ECO_HASH)/fill: $(ECO_STAGE)/e6_route.odb $(ROOT)/eco/fill.tcl $(COMMON) FORCE
@@ -166,7 +173,7 @@ $(ECO_FINAL)/$(DESIGN)_typical.lib $(ECO_FINAL)/$(DESIGN)_fast.lib: $(ECO_FINAL)
 # Hand-off views and own checks of the ECO's database, by release 1.0's rules run in the
 # ECO's root. The built views count as new, so that make there never turns to the flow.
 ECO_VIEWS := $(addprefix $(ECO_ROOT)/build/flow/final/$(DESIGN),.odb .gds .lef .v _slow.spef _typical.spef \
-               _fast.spef _slow.lib _typical.lib _fast.lib) $(ECO_ROOT)/build/flow/stages/3_3_place.odb
+               _fast.spef _slow.lib _typical.lib _fast.lib)
 ECO_MAKE := $(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(ECO_ROOT)/Makefile ROOT=$(ECO_ROOT) \
             $(addprefix -o ,$(ECO_VIEWS))
 
@@ -178,8 +185,16 @@ eco-handoff-commit: eco-handoff
 	mkdir -p handoff/release-1.1
 	cd $(ECO)/handoff && cp $(notdir $(HANDOFF_TEXT)) $(ROOT)/handoff/release-1.1/
 
+# Release 1.0's own checks, scan shift and four-state run on the ECO's database and RTL
 eco-checks: $(ECO_FINAL)/$(DESIGN)_slow.lib
-	$(ECO_MAKE) checks check-floorplan scan xprop
+	cd $(ECO_ROOT) && openroad -no_init -exit scripts/check_slices.tcl 2>&1 | tee $(ECO_LOGS)/check_slices.log
+	cd $(ECO_ROOT) && for mode in func shift; do for corner in slow fast; do \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner openroad -no_init -exit scripts/check_clocks.tcl || exit 1; \
+	done; done 2>&1 | tee $(ECO_LOGS)/check_clocks.log
+	cd $(ECO_ROOT) && openroad -no_init -exit scripts/check_vt.tcl 2>&1 | tee $(ECO_LOGS)/check_vt.log
+	cd $(ECO_ROOT) && openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(ECO_LOGS)/check_floorplan.log
+	cd $(ECO_ROOT) && tests/scan/run.sh 2>&1 | tee $(ECO_LOGS)/scan.log
+	cd $(ECO_ROOT) && tests/xprop/run.sh 2>&1 | tee $(ECO_LOGS)/xprop.log
 
 # Release 1.1's sign-off on the ECO's database
 eco-signoff: eco-handoff eco-checks

@@ -83,6 +83,24 @@ foreach flop $flops {
 }
 set seat($gate) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 
+# Drive the flops through a clock buffer of their own beside them, as the clock tree drives
+# every other gated group. The gate alone gave them over 100 ps of clock slew.
+set gated [[$gate findITerm GCLK] getNet]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_0_u_ahb.count_clk]
+set leaf [odb::dbNet_create $block clknet_0_u_ahb.count_clk]
+foreach iterm [$gated getITerms] {
+  if {[$iterm getInst] ne $gate} {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+}
+[$buffer findITerm A] connect $gated
+[$buffer findITerm Y] connect $leaf
+$gated setSigType CLOCK
+$leaf setSigType CLOCK
+set seat($buffer) $seat($gate)
+lappend new_cells $buffer
+
 # A cell whose every net fans out widely takes all its neighbours
 foreach inst $new_cells {
   if {![info exists seat($inst)]} {

@@ -6,20 +6,30 @@ source flow/hold_buffers.tcl
 set eco_dir build/eco/stages
 set eco_reports build/eco/reports
 set start [clock seconds]
+
+# Extract the routed design as release 1.0's finish does, with sign-off's cut resistances, in a
+# session of its own. The extractor rewrites the wires it reads and drops their patches, so the
+# database that it has read is never written.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_db $eco_dir/e4_route.odb
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    set cut [[ord::get_db_tech] findLayer $layer]
+    if {$cut ne "NULL"} {
+      $cut setResistance $ohms
+    }
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $eco_dir/e4_route.spef
+  exit
+}
+set ::env(ECO_EXTRACT) 1
+exec [info nameofexecutable] -no_init -exit [file normalize [info script]] >@ stdout 2>@ stderr
+unset ::env(ECO_EXTRACT)
+
 read_db $eco_dir/e4_route.odb
 read_corners
 set block [ord::get_db_block]
-
-# Extract the routed design as release 1.0's finish does, with sign-off's cut resistances
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  set cut [[ord::get_db_tech] findLayer $layer]
-  if {$cut ne "NULL"} {
-    $cut setResistance $ohms
-  }
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/e4_route.spef
 read_spef -corner slow $eco_dir/e4_route.spef
 read_spef -corner fast $eco_dir/e4_route.spef
 set ::clock_tree_built 1
@@ -93,7 +103,7 @@ for {set round 0} {$round < 60} {incr round} {
 puts "FIGURE eco_repair setup swaps [llength $swapped]"
 
 # Buffer every hold endpoint below 2 ps, as release 1.0's routed ECO did
-set hold_buffers [insert_hold_buffers 2.0 0 eco_hold]
+set hold_buffers [insert_hold_buffers 2.0 0 eco_count_hold]
 puts "FIGURE eco_repair hold buffers $hold_buffers"
 report_figures eco_repaired
 

@@ -264,7 +264,7 @@ proc database_state {block} {
 
 # Route in a scratch session read from the DEF. Where markers are left, they sit on pins whose
 # access the held wiring blocks. The held nets that each marker names are then freed and routed
-# too, and the session runs again, at most twice. The block is never routed again as a whole.
+# too, and the session runs again, at most three times. The block is never routed again as a whole.
 set state_before [database_state $block]
 write_def $in_def
 set freed {}
@@ -281,14 +281,38 @@ for {set attempt 1} {1} {incr attempt} {
   exec [info nameofexecutable] -no_init -exit [file normalize [info script]] |& tee $work/eco_route_scratch_$attempt.log >@ stdout
   unset ::env(ECO_ROUTE_SCRATCH)
   lassign [exec cat $figures_file] - held - bare - violations - antennas
-  if {$violations == 0 || $attempt == 3} {
+  if {$violations == 0 || $attempt == 4} {
     break
   }
+
+  # Free the held nets that a marker names. A marker between a listed net and the supply
+  # names none, so the held nets of the cells within 0.3 um of it are freed instead.
   set blocking {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $work/eco_route_drc.rpt]] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $listed $net]} {
-      dict set blocking $net 1
+  set reach [expr {round(0.3 * [dbu])}]
+  foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
+      {srcs: ([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} \
+      [exec cat $work/eco_route_drc.rpt]] {
+    set named 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $listed $net]} {
+        dict set blocking $net 1
+        incr named
+      }
+    }
+    if {$named} continue
+    set window [list [expr {round($x0 * [dbu]) - $reach}] [expr {round($y0 * [dbu]) - $reach}] \
+      [expr {round($x1 * [dbu]) + $reach}] [expr {round($y1 * [dbu]) + $reach}]]
+    lassign $window wx0 wy0 wx1 wy1
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMin] > $wx1 || [$box xMax] < $wx0 || [$box yMin] > $wy1 || [$box yMax] < $wy0} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $listed $net]} {
+          dict set blocking $net 1
+        }
+      }
     }
   }
   if {![dict size $blocking]} {
@@ -299,7 +323,7 @@ for {set attempt 1} {1} {incr attempt} {
     dict set listed $net 1
     lappend freed [$net getName]
   }
-  puts "Freed [dict size $blocking] held nets named by $violations markers: [join [dict keys $blocking] { }]"
+  puts "Freed [dict size $blocking] held nets named by $violations markers: [join [lmap net [dict keys $blocking] {$net getName}] { }]"
 }
 puts "FIGURE eco_route freed [llength $freed] attempts $attempt"
 set out [open $work/eco_route_freed.txt w]

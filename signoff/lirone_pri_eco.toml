@@ -15,6 +15,8 @@ except = [
   # the count's 32 scan flops and its clock gate, which join the clk tree as its new sinks
   "u_ahb.integ_count_q*",
   "u_ahb.u_gate_count.u_icg",
+  # the buffer that drives them from the gate, as the tree drives every other gated group
+  "clkbuf_0_u_ahb.count_clk",
 ]
 reason = "the INTEG_COUNT flops and their clock gate are the ECO's new sequential cells"
 
@@ -81,3 +83,21 @@ build = "cd build/eco/root && FAULT=unreset_ready openroad -no_init -exit script
 command = "cd build/eco/root && tests/xprop/run.sh"
 says = "unknown samples of control outputs"
 release = true
+
+# release 1.1's hand-off views, committed apart from release 1.0's, each equal to the one that
+# make eco-handoff just built in the ECO's root
+[[rebuilt]]
+committed = "handoff/release-1.1/lirone_pri.lef"
+built = "build/eco/handoff/lirone_pri.lef"
+
+[[rebuilt]]
+committed = "handoff/release-1.1/lirone_pri_*.lib"
+built = "build/eco/handoff/lirone_pri_*.lib"
+
+[[rebuilt]]
+committed = "handoff/release-1.1/lirone_pri_*.sdc"
+built = "build/eco/handoff/lirone_pri_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.1/lirone_pri_pins.txt"
+built = "build/eco/handoff/lirone_pri_pins.txt"
