@@ -454,3 +454,22 @@ What was run
 
 Not run: timing of the chip with these views or with the netlist, IR drop from the chip's own bumps, capture
 timing and test patterns, and electromigration.
+
+
+Release 1.1
+===========
+
+Release 1.1 adds the read-only register ``INTEG_COUNT`` at 0x018 (lirone-PRI interface, Registers) by an ECO
+on release 1.0's final database, described in lirone-PRI specification, Release 1.1. The outline, the pins
+and their order, the macros, the grid and the clock tree stand as in release 1.0. The ECO adds 450 cells in
+the west block and sweeps 297, and every other cell keeps its place.
+
+Its text views are in ``handoff/release-1.1/``, and ``make eco-handoff`` writes every view into
+``build/eco/handoff/``. In run 08a the LEF and the pin order are equal to release 1.0's. The Liberty views
+and the resolved SDCs differ only in their timing figures, since the port registers' mean clock arrival moved
+by less than 0.5 ps.
+
+Release 1.1 is not signed off. Sign-off of run 08a found shorts and spacing errors in the ECO area, where held
+release 1.0 wires cross the new cells (``runs/r08_eco.rst``), so its GDS must not be taken for the chip until a
+later run passes. Its timing views are usable for planning, since slack in both modes at every corner is
+within 2.5 ps of release 1.0's.

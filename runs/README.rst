@@ -144,3 +144,12 @@ something is in this folder.
      - 0
      - 49,160 cells, 61.8 %
      - r07_closure.rst
+   * - 08a
+     - release 1.1 ECO on 07b's database, ``make eco-signoff`` of cc3fd3a; SIGNOFF FAIL (routing, drc, lvs, nets rerouted)
+     - +4.1
+     - 0
+     - +3.6
+     - 0
+     - 0 router markers; sign-off 24 M2 shorts, 64 DRC markers
+     - 49,313 cells, 450 added, 297 swept
+     - r08_eco.rst

@@ -45,10 +45,14 @@ corner: SS (0.63 V, 100 C), TT and FF.
 
 ## Status
 
-**SIGNOFF PASS** (run 07b): `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of `28391a0` with an
-empty `build/` rebuilt the block and ended with `SIGNOFF PASS lirone_pri: 28 passed`, with the project's own
-checks passing on the same database, and `runs/signoff.csv` holds its figures. The release run on that
-database also passes (below). No item is pending.
+**Release 1.0: SIGNOFF PASS** (run 07b): `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
+`28391a0` with an empty `build/` rebuilt the block and ended with `SIGNOFF PASS lirone_pri: 28 passed`, with
+the project's own checks passing on the same database, and `runs/signoff.csv` holds its figures. The release
+run on that database also passes (below). No item of release 1.0 is pending.
+
+**Release 1.1: not signed off** (run 08a): the `INTEG_COUNT` ECO on run 07b's database ends with
+`SIGNOFF FAIL lirone_pri_eco`, with four items in `signoff/pending` (routing, DRC, LVS and nets rerouted).
+See Release 1.1 below.
 
 ## Release 1.0
 
@@ -119,12 +123,53 @@ Open:
   read. Power and IR drop of the register files are estimates (4 mW each and their typical-only Liberty).
   The resolved SDCs in `handoff/` hold at SS only.
 
+## Release 1.1
+
+Release 1.1 adds one read-only register, `INTEG_COUNT` at 0x018, which counts the integrations whose
+saturation counts have latched since the compute reset, so that software can tell whether `BEATS`,
+`SEQ_ERRORS` and the `SAT_COUNT` words belong to one integration (lirone-PRI interface, Counts of one
+integration). It is made as a functional ECO on release 1.0's final database, and release 1.0's RTL, bench,
+constraints and flow are unchanged, so `make signoff` still rebuilds and signs off release 1.0.
+
+- The RTL and bench changes are patches in `eco/`, which make applies to a copy in `build/eco/src`. The
+  copy's synthesis is the reference netlist of `signoff/lirone_pri_eco.toml`.
+- `make eco-signoff` runs the ECO as stages on release 1.0's final database (`eco/cones.tcl`, `patch.tcl`,
+  `place.tcl`, `route.tcl`, `repair.tcl`, `fill.tcl`, then release 1.0's `flow/finish.tcl` in the ECO's own
+  root), builds the hand-off views, runs the own checks on the ECO's database and then the sign-off run.
+  `make release` runs `make signoff` and then `make eco-signoff`.
+- Run 08a (`runs/r08_eco.rst`), from commit `cc3fd3a` on run 07b's database: 450 cells added (goal at most
+  892), 297 release 1.0 gates swept, 0 moved; 714 changed nets routed and 23 held nets freed, every other
+  net's wiring unchanged by the splice. Slack in both modes at every corner stayed within 2.5 ps of release
+  1.0's (setup +4.1 ps at SS, hold +3.6 ps at FF), so no repair was needed. Register-file leads, bank nets,
+  IR drop (1.16 % VDD, 1.22 % VSS), power (104.8 mW) and the SLVT share (8.95 %) are as in release 1.0. All
+  16 chains shift (chain 11 now 436 flip-flops).
+- 25 sign-off checks pass, among them equivalence with the patched RTL's netlist, gate simulation, slack,
+  clocks and IR, and the frozen check passed once the swept gates were listed. The own checks pass on the
+  ECO's database.
+- The hand-off text views of release 1.1 are committed in `handoff/release-1.1/`, apart from release 1.0's
+  in `handoff/`. The GDS, netlist and SPEF are in `build/eco/handoff/` after `make eco-handoff`.
+
+Open for release 1.1:
+
+- Routing, DRC and LVS fail in the ECO area: held release 1.0 wires cross the inside of new cells, and the
+  scratch router did not see them, nor apply corner spacing against held wiring (24 M2 shorts, 64 DRC
+  markers, 11 LVS shorts). The routing stage must free the held nets that cross new cells and check the
+  spliced database with the router's own checker.
+- Nets rerouted are 1,030 against the goal of 499. The count includes the 450 added and 297 removed nets,
+  since the read multiplexer is copied whole from the reference netlist; a smaller patch needs functional
+  matching of the old multiplexer, which no tool here gives.
+- The bench cannot see a count that steps one edge early or late, and no run counts past 304, so the count's
+  bits from 9 up are not tested stuck at 0 (equivalence covers both).
+- No run from a clean checkout has gone through both releases with one `make release`: run 08a started from
+  run 07b's database.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests and regenerates the golden
-vectors, the sign-off command's lock, design, bench, mutants and coverage checks, the four-state reset run,
+vectors, the sign-off command's lock, design, bench, mutants and coverage checks on release 1.0's RTL and,
+beside them, lock, design, bench and mutants on release 1.1's patched copy, then the four-state reset run,
 synthesis through placement, the early sign-off of the placed database, and the floorplan and scan check.
-On a clean checkout of `d34bdd8` with an empty HOME it passed in 18 min 56 s, most of it placement and the
+On a clean checkout of `cc3fd3a` with an empty HOME it passed in 18 min 8 s, most of it placement and the
 mutants.
 
 | Command | What it does |
@@ -136,6 +181,10 @@ mutants.
 | `make handoff-commit` | `make handoff`, then copies the LEF, Liberty, SDC and pin order into `handoff/` to be committed |
 | `make signoff` | everything above, the own layout checks, the scan and four-state runs and the whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make image` | the layout picture `doc/layout.png` from the final database |
+| `make eco-test` | lock, design, bench and mutants of release 1.1's patched copy (part of `make ci`) |
+| `make eco-signoff` | release 1.1: the ECO stages on release 1.0's final database, its views, own checks and sign-off |
+| `make eco-handoff-commit` | release 1.1's hand-off views, with the text views copied into `handoff/release-1.1/` |
+| `make release` | `make signoff`, then `make eco-signoff` |
 
 Each stage saves a database under `build/flow/stages/` and reruns only when the content of its inputs changes.
 `build/` is never committed.
@@ -157,5 +206,6 @@ KLayout and Python 3 with its standard library.
 | `scripts/` | own layout checks (slices, floorplan, clocks, Vt mix) and the layout picture |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, design review, integration notes |
-| `handoff/` | the committed text views for chip integration, written by `make handoff-commit` |
+| `handoff/` | the committed text views for chip integration, written by `make handoff-commit`, and release 1.1's in `handoff/release-1.1/` |
+| `eco/` | release 1.1: the RTL, bench and design patches and the ECO's stage scripts |
 | `runs/` | the run table, the records of runs that decided something, and `signoff.csv` written by `signoff run --record` |
