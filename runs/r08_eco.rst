@@ -230,6 +230,47 @@ Open, each in ``signoff/pending``:
 - lvs: 11 shorts, held wires across the inside of new count flip-flops;
 - goals, ``nets_rerouted``: 1,030 against 499.
 
-The routing stage must free every held net whose wiring crosses a new cell before it routes, and check the
-spliced database with the router's own checker, freeing the held nets of each marker that involves new
-wiring, before it hands the database on.
+Second routing attempt
+======================
+
+A trial of the routing stage, run on the same placed database after run 08a and not kept, freed before the
+first pass every held net whose M1, M2 or V1 wiring crosses a new cell (314 nets), and after each pass
+spliced the result into a copy of the database, ran the router's own checker (``drt::check_drc``) over the
+ECO area and freed the held nets named by each marker that involves a listed net or a new cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Nets routed
+     - Router markers
+     - Checker markers of the ECO
+     - Checker markers between held nets alone
+   * - 1
+     - 1,028
+     - 0
+     - 190
+     - 204
+   * - 2
+     - 1,286
+     - 0
+     - 129
+     - 198
+   * - 3
+     - 1,415
+     - 4
+     -
+     -
+   * - 4
+     - 1,416
+     - 0
+     - 126
+     - 200
+
+The shorts and the wires across new cells were gone from the second pass on. What stayed was corner
+spacing (92), end-of-line keep-out and spacing (27) and metal spacing (5) between routed and held wiring,
+which the router does not apply against special wiring, so freeing only moves the border between them.
+The checker finds 221 markers in the same region of release 1.0's own database, about as many as the
+held-only count, so those are not the ECO's. The trial took 60 min at eight threads and also freed clock
+nets of the tree. The next attempt must keep the held wiring as ordinary wiring in the router's view, or
+end with a pass in which every net is ordinary and only the ECO's nets may move.

@@ -153,8 +153,9 @@ Open for release 1.1:
 
 - Routing, DRC and LVS fail in the ECO area: held release 1.0 wires cross the inside of new cells, and the
   scratch router did not see them, nor apply corner spacing against held wiring (24 M2 shorts, 64 DRC
-  markers, 11 LVS shorts). The routing stage must free the held nets that cross new cells and check the
-  spliced database with the router's own checker.
+  markers, 11 LVS shorts). A second attempt that freed the held nets crossing new cells and then the nets
+  of each marker of the router's own checker removed the shorts, but left 126 corner-spacing and
+  end-of-line markers after four passes, and was not kept (runs/r08).
 - Nets rerouted are 1,030 against the goal of 499. The count includes the 450 added and 297 removed nets,
   since the read multiplexer is copied whole from the reference netlist; a smaller patch needs functional
   matching of the old multiplexer, which no tool here gives.
