@@ -100,7 +100,7 @@ $(ECO_STAGE)/e2_patch.odb: $(ECO_HASH)/patch
 	$(call run_eco,patch)
 
 # New cells placed among the locked ones and joined to a scan chain
-$(ECO_HASH)/place: $(ECO_STAGE)/e2_patch.odb $(ROOT)/eco/place.tcl $(COMMON) $(SDC) FORCE
+$(ECO_HASH)/place: $(ECO_STAGE)/e2_patch.odb $(ROOT)/eco/place.tcl $(ROOT)/eco/changed_nets.tcl $(COMMON) $(SDC) FORCE
 	$(call update_hash)
 
 $(ECO_STAGE)/e3_place.odb: $(ECO_HASH)/place
@@ -118,7 +118,8 @@ $(ECO_STAGE)/e4_route.odb: $(ECO_HASH)/route
 	  ECO_ROUTE_OUT=$@ ECO_ROUTE_WORK=$(ECO)/route_1,_1)
 
 # Timing repair on the extracted design: hold buffers and Vt swaps
-$(ECO_HASH)/repair: $(ECO_STAGE)/e4_route.odb $(ROOT)/eco/repair.tcl $(ROOT)/flow/hold_buffers.tcl $(COMMON) \
+$(ECO_HASH)/repair: $(ECO_STAGE)/e4_route.odb $(ROOT)/eco/repair.tcl $(ROOT)/eco/changed_nets.tcl \
+                    $(ROOT)/flow/hold_buffers.tcl $(COMMON) \
                     $(SDC) $(SHIFT_SDC) FORCE
 	$(call update_hash)
 

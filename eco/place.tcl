@@ -1,6 +1,7 @@
 # lirone_pri ECO placement and scan stitching
 
 source flow/common.tcl
+source eco/changed_nets.tcl
 set eco_dir build/eco/stages
 set eco_reports build/eco/reports
 read_db $eco_dir/e2_patch.odb
@@ -272,30 +273,7 @@ dict for {inst status} $released {
 }
 
 # List the nets whose pins differ from release 1.0's, which alone are routed
-set start_db [odb::dbDatabase_create]
-odb::read_db $start_db build/flow/final/lirone_pri.odb
-set start_block [[$start_db getChip] getBlock]
-proc pins_of {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set out [open $eco_dir/e3_place_nets.txt w]
-set count 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set twin [$start_block findNet [$net getName]]
-  if {$twin eq "NULL" || [pins_of $net] ne [pins_of $twin]} {
-    puts $out [$net getName]
-    incr count
-  }
-}
-close $out
+set count [write_changed_nets build/flow/final/lirone_pri.odb $eco_dir/e3_place_nets.txt]
 puts "FIGURE eco_place nets_changed $count nets [llength [$block getNets]]"
 
 write_db $eco_dir/e3_place.odb

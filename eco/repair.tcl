@@ -1,6 +1,7 @@
 # lirone_pri ECO timing repair
 
 source flow/common.tcl
+source eco/changed_nets.tcl
 source flow/report.tcl
 source flow/hold_buffers.tcl
 set eco_dir build/eco/stages
@@ -122,30 +123,7 @@ foreach inst $locked {
 }
 
 # List the nets whose pins changed, for the routing stage
-set start_db [odb::dbDatabase_create]
-odb::read_db $start_db $eco_dir/e4_route.odb
-set start_block [[$start_db getChip] getBlock]
-proc pins_of {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set out [open $eco_dir/e5_repair_nets.txt w]
-set count 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set twin [$start_block findNet [$net getName]]
-  if {$twin eq "NULL" || [pins_of $net] ne [pins_of $twin]} {
-    puts $out [$net getName]
-    incr count
-  }
-}
-close $out
+set count [write_changed_nets $eco_dir/e4_route.odb $eco_dir/e5_repair_nets.txt]
 
 set report [open $eco_reports/repair.txt w]
 foreach name [lsort -unique $swapped] {
