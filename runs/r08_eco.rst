@@ -223,6 +223,12 @@ the RTL check, gate simulation of all twelve bench runs, slack, clocks, electric
 checks passed on the ECO's database: bit slices, clocks in both modes at SS and FF, Vt and utilization,
 floorplan and scan, the scan shift of all 16 chains, and the four-state run of the patched RTL.
 
+The release run on the same database, ``signoff run signoff/lirone_pri_eco.toml --release`` from commit
+``dc5a61c`` with the swept gates listed, ended ``SIGNOFF FAIL lirone_pri_eco``: 28 checks passed, among them
+frozen, the record of run 08a (18 of 18 figures within 2 %), the committed views of ``handoff/release-1.1/``
+and all six release faults of the own checks, planted in the ECO's root and each caught. Routing, DRC, LVS
+and the nets-rerouted goal failed, as pending items may not stand at a release.
+
 Open, each in ``signoff/pending``:
 
 - routing: 24 M2 shorts, 110 corner-spacing and 13 end-of-line markers in the ECO area;
@@ -272,5 +278,7 @@ spacing (92), end-of-line keep-out and spacing (27) and metal spacing (5) betwee
 which the router does not apply against special wiring, so freeing only moves the border between them.
 The checker finds 221 markers in the same region of release 1.0's own database, about as many as the
 held-only count, so those are not the ECO's. The trial took 60 min at eight threads and also freed clock
-nets of the tree. The next attempt must keep the held wiring as ordinary wiring in the router's view, or
+nets of the tree. A third trial routed the ECO's nets in the database itself, with every net ordinary and
+the others' wiring in place. Its first pass over the whole die took 17 minutes and left 1,004 markers, and it
+was stopped for time. The next attempt must keep the held wiring as ordinary wiring in the router's view, or
 end with a pass in which every net is ordinary and only the ECO's nets may move.

@@ -145,7 +145,9 @@ constraints and flow are unchanged, so `make signoff` still rebuilds and signs o
   16 chains shift (chain 11 now 436 flip-flops).
 - 25 sign-off checks pass, among them equivalence with the patched RTL's netlist, gate simulation, slack,
   clocks and IR, and the frozen check passed once the swept gates were listed. The own checks pass on the
-  ECO's database.
+  ECO's database. The release run on that database (`signoff run signoff/lirone_pri_eco.toml --release`)
+  passed 28 checks, with frozen, the record, the committed views and all six release faults of the own
+  checks, and failed on the four pending items, which a release does not allow.
 - The hand-off text views of release 1.1 are committed in `handoff/release-1.1/`, apart from release 1.0's
   in `handoff/`. The GDS, netlist and SPEF are in `build/eco/handoff/` after `make eco-handoff`.
 
@@ -170,7 +172,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-t
 vectors, the sign-off command's lock, design, bench, mutants and coverage checks on release 1.0's RTL and,
 beside them, lock, design, bench and mutants on release 1.1's patched copy, then the four-state reset run,
 synthesis through placement, the early sign-off of the placed database, and the floorplan and scan check.
-On a clean checkout of `cc3fd3a` with an empty HOME it passed in 18 min 8 s, most of it placement and the
+On a clean checkout of `5cbe119` with an empty HOME it passed in 17 min 10 s, most of it placement and the
 mutants.
 
 | Command | What it does |
