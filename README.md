@@ -138,8 +138,8 @@ constraints and flow are unchanged, so `make signoff` still rebuilds and signs o
   root), builds the hand-off views, runs the own checks on the ECO's database and then the sign-off run.
   `make release` runs `make signoff` and then `make eco-signoff`.
 - Run 08a (`runs/r08_eco.rst`), from commit `cc3fd3a` on run 07b's database: 450 cells added (goal at most
-  892), 297 release 1.0 gates swept, 0 moved; 714 changed nets routed and 23 held nets freed, every other
-  net's wiring unchanged by the splice. Slack in both modes at every corner stayed within 2.5 ps of release
+  892), 297 release 1.0 gates swept, 0 moved; 714 changed nets routed, 23 held nets freed where markers blocked
+  a pin, and every other net's wiring unchanged by the splice. Slack in both modes at every corner stayed within 2.5 ps of release
   1.0's (setup +4.1 ps at SS, hold +3.6 ps at FF), so no repair was needed. Register-file leads, bank nets,
   IR drop (1.16 % VDD, 1.22 % VSS), power (104.8 mW) and the SLVT share (8.95 %) are as in release 1.0. All
   16 chains shift (chain 11 now 436 flip-flops).
@@ -161,8 +161,8 @@ Open for release 1.1:
 - Nets rerouted are 1,030 against the goal of 499. The count includes the 450 added and 297 removed nets,
   since the read multiplexer is copied whole from the reference netlist; a smaller patch needs functional
   matching of the old multiplexer, which no tool here gives.
-- The bench cannot see a count that steps one edge early or late, and no run counts past 304, so the count's
-  bits from 9 up are not tested stuck at 0 (equivalence covers both).
+- The bench cannot see a count that steps one edge early or late, and no run counts past 304, so a fault of
+  the RTL in either would pass it. Equivalence holds the netlist to the RTL only.
 - No run from a clean checkout has gone through both releases with one `make release`: run 08a started from
   run 07b's database.
 
