@@ -7,9 +7,10 @@ set released build/flow/final/lirone_pri.odb
 set cone_file $eco_dir/e1_cones.tcl
 file mkdir $eco_dir
 
-# Registers whose next state the patch changes. The read multiplexer gains INTEG_COUNT at
-# index 6, so every bit of the read value is taken again. Equivalence proves the rest unchanged.
-set changed_patterns {{u_ahb.read_hold_q\[*\]$*}}
+# The new registers take a copy of their whole fan-in cone. The registers whose next state the
+# patch changes keep release 1.0's cone and get a rectifying term in front of their D pins,
+# which eco/rectify.tcl derives from the RTL change.
+source eco/rectify.tcl
 
 # Read the reference netlist of the patched RTL
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -48,27 +49,37 @@ proc signal_iterms {inst direction} {
   return $found
 }
 
-# Find the new sequential cells and the changed registers
+# Find the new sequential cells
 set new_stops {}
-set changed {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[is_stop $inst]} {
-    if {[$released_block findInst $name] eq "NULL"} {
-      lappend new_stops $inst
-      set is_new($inst) 1
-      continue
-    }
-  }
-  foreach pattern $changed_patterns {
-    if {[string match $pattern [plain_name $inst]]} {
-      lappend changed $inst
-    }
+  if {[is_stop $inst] && [$released_block findInst [$inst getName]] eq "NULL"} {
+    lappend new_stops $inst
+    set is_new($inst) 1
   }
 }
-puts "New sequential cells: [llength $new_stops]; changed registers: [llength $changed]"
-if {![llength $new_stops] || ![llength $changed]} {
-  error "no new sequential cell or no changed register found"
+puts "New sequential cells: [llength $new_stops]"
+if {![llength $new_stops]} {
+  error "no new sequential cell found"
+}
+
+# A register of one bit, by its RTL name, in the reference or in release 1.0. Synthesis
+# appends its cell type after a $ to the name.
+proc register_of {search_block name} {
+  global register_index
+  if {![info exists register_index($search_block)]} {
+    set index {}
+    foreach inst [$search_block getInsts] {
+      if {[is_stop $inst] && [regexp {^([^$]+)\$} [plain_name $inst] -> stem]} {
+        dict lappend index $stem $inst
+      }
+    }
+    set register_index($search_block) $index
+  }
+  if {![dict exists $register_index($search_block) $name]
+      || [llength [dict get $register_index($search_block) $name]] != 1} {
+    error "no single register named $name in [$search_block getName]"
+  }
+  return [lindex [dict get $register_index($search_block) $name] 0]
 }
 
 # Look through the synthesis buffers, which release 1.0's floorplan removed too
@@ -165,19 +176,18 @@ proc visit {net} {
   }
 }
 
-# A changed register keeps its clock, which the released tree drives
+# Inputs of a new register or clock gate, its clock included
 proc cone_inputs {inst} {
-  global is_new
   set found {}
   foreach iterm [signal_iterms $inst in] {
-    if {[$iterm getNet] ne "NULL" && ([info exists is_new($inst)] || ![$iterm isClocked] && [[$iterm getMTerm] getName] ne "CLK")} {
+    if {[$iterm getNet] ne "NULL"} {
       lappend found $iterm
     }
   }
   return $found
 }
 
-foreach inst [concat $new_stops $changed] {
+foreach inst $new_stops {
   foreach iterm [cone_inputs $inst] {
     visit [$iterm getNet]
   }
@@ -191,6 +201,41 @@ foreach inst $new_stops {
       dict set nets $net [list new]
     }
   }
+}
+
+# The rectifying gates: the select decode from release 1.0's registers, then a term and an
+# OR gate for each bit, in front of the changed register's D pin
+set rect_nets {}
+set rect_cells $rectify_gates
+set rect_changed {}
+foreach entry $rectify_inputs {
+  lassign $entry key register pin
+  dict set rect_nets $key [list pin [[register_of $released_block $register] getName] $pin]
+}
+foreach entry $rectify_gates {
+  dict set rect_nets [lindex $entry 0] [list new [lindex $entry 0]]
+}
+for {set bit 0} {$bit < $rectify_width} {incr bit} {
+  set count [register_of $block [string map [list @ $bit] $rectify_count]]
+  if {![info exists is_new($count)]} {
+    error "[$count getName] is not a new register"
+  }
+  set count_qn [[$count findITerm QN] getNet]
+  set register [register_of $released_block [string map [list @ $bit] $rectify_register]]
+  set old_d [[$register findITerm D] getNet]
+  if {$old_d eq "NULL"} {
+    error "[$register getName]/D is on no net in release 1.0"
+  }
+  set old_key "eco_rect_old_d_$bit"
+  dict set rect_nets $old_key [list net [$old_d getName]]
+  foreach gate $rectify_bit {
+    lassign $gate name master pins
+    set name [string map [list @ $bit] $name]
+    set pins [string map [list @ $bit COUNT_QN [$count_qn getName] OLD_D $old_key] $pins]
+    lappend rect_cells [list $name $master $pins]
+    dict set rect_nets $name [list new $name]
+  }
+  lappend rect_changed [list [$register getName] D [string map [list @ $bit] [lindex $rectify_bit end 0]]]
 }
 
 # Name the new nets. A made-up name takes a prefix, and so does an RTL name that release
@@ -220,6 +265,10 @@ dict for {net entry} $nets {
     set entry [list new [new_net_name $net]]
   }
   puts $out "  [list [list [$net getName] {*}$entry]]"
+}
+dict for {key entry} $rect_nets {
+  dict incr counts [lindex $entry 0]
+  puts $out "  [list [list $key {*}$entry]]"
 }
 puts $out "}"
 
@@ -253,17 +302,18 @@ foreach inst $cells {
   regexp {^_?(.*?)_?$} [$inst getName] -> stem
   puts $out "  [list [list eco_$stem [[$inst getMaster] getName] [connections $inst]]]"
 }
+foreach entry $rect_cells {
+  puts $out "  [list $entry]"
+}
 puts $out "}"
 puts $out "set eco_changed {"
-foreach inst $changed {
-  foreach iterm [cone_inputs $inst] {
-    puts $out "  [list [list [$inst getName] [[$iterm getMTerm] getName] [net_key $iterm]]]"
-  }
+foreach entry $rect_changed {
+  puts $out "  [list $entry]"
 }
 puts $out "}"
 close $out
 
-puts [format "Cones: %d sequential cells, %d gates; nets: %d new, %d on released pins, %d on released nets, %d on ports" \
-  [llength $new_stops] [llength $cells] [dict get $counts new] [dict get $counts pin] [dict get $counts net] \
-  [dict get $counts port]]
-puts "FIGURE eco_cones sequential [llength $new_stops] gates [llength $cells]"
+puts [format "Cones: %d sequential cells, %d gates; rectification: %d gates on %d registers; nets: %d new, %d on released pins, %d on released nets, %d on ports" \
+  [llength $new_stops] [llength $cells] [llength $rect_cells] [llength $rect_changed] [dict get $counts new] \
+  [dict get $counts pin] [dict get $counts net] [dict get $counts port]]
+puts "FIGURE eco_cones sequential [llength $new_stops] gates [llength $cells] rectification [llength $rect_cells]"

@@ -85,8 +85,8 @@ cd $(ROOT) && $(2) openroad -no_init -exit eco/$(1).tcl 2>&1 | tee $(ECO_LOGS)/$
 @test -f $@
 endef
 
-# Cones of the new and changed registers, from the reference netlist
-$(ECO_HASH)/cones: $(ECO_RESULTS)/1_synth.v $(ECO_START) $(ROOT)/eco/cones.tcl $(COMMON) FORCE
+# Cones of the new registers from the reference netlist, and the rectification of the changed ones
+$(ECO_HASH)/cones: $(ECO_RESULTS)/1_synth.v $(ECO_START) $(ROOT)/eco/cones.tcl $(ROOT)/eco/rectify.tcl $(COMMON) FORCE
 	$(call update_hash)
 
 $(ECO_STAGE)/e1_cones.tcl: $(ECO_HASH)/cones $(ECO_ROOT)/.links

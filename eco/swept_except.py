@@ -16,8 +16,8 @@ def main():
             fields = line.split()
             if fields and fields[0] == "removed":
                 names.append(fields[1])
-    if not names:
-        sys.exit(f"no swept gate in {report}")
+    if not any(line.startswith("added ") for line in open(report)):
+        sys.exit(f"{report} lists no added cell: not a patch report")
 
     with open(config) as source:
         text = source.read()
