@@ -174,11 +174,14 @@ runs are described in lirone-PRI specification, Verification, and the sign-off c
        whole-block fallback after three stops routes every net again. The router also moves neighbouring
        wires.
      - Medium
-     - Every net that the ECO does not change is held as special wiring in a scratch session read from the
-       DEF, only the changed nets are routed and spliced back, and there is no whole-block fallback. A
-       marker on a blocked pin frees only the held nets that it names.
+     - Every net that the ECO does not change keeps its wiring, marked FIXED in a scratch session read from
+       the DEF, or held as special wiring where it lies apart from the changed nets. Only the changed nets
+       are routed and spliced back, and there is no whole-block fallback.
+       Held nets whose wiring lies on a new cell's shapes, and those that a remaining marker names, are
+       freed. The read-value registers are rectified in place rather than given a copy of the read
+       multiplexer, whose copy in run 08a swept 297 of release 1.0's gates with their nets.
      - The ``frozen`` check's ``nets_rerouted`` against its goal, ``eco/route.tcl``'s comparison of every held
-       net, and the route log in ``runs/r08_eco.rst``
+       net, and the route logs in ``runs/r08_eco.rst`` and ``runs/r09_eco_rectified.rst``
    * - R22
      - A count clocked from the distributor's gate, which opens on the swap beat's first edge, steps seven
        edges before the saturation counts latch, or never. A read in between sees a new count with old

@@ -57,7 +57,7 @@ ECO_ROOT := $(ECO)/root
 ECO_START := $(FINAL)/$(DESIGN).odb
 
 .PHONY: eco-root eco-place eco-route eco-finish eco-views eco-handoff eco-handoff-commit eco-checks eco-scan \
-        eco-xprop eco-signoff
+        eco-xprop eco-signoff eco-image
 
 eco-root: $(ECO_ROOT)/.links
 eco-place: $(ECO_STAGE)/e3_place.odb
@@ -110,11 +110,12 @@ $(ECO_STAGE)/e3_place_nets.txt: $(ECO_STAGE)/e3_place.odb
 
 # Only the changed nets routed, every other net held
 $(ECO_HASH)/route: $(ECO_STAGE)/e3_place.odb $(ECO_STAGE)/e3_place_nets.txt $(ROOT)/eco/route.tcl $(ROOT)/eco/splice_def.py \
-                   $(COMMON) FORCE
+                   $(ROOT)/eco/free_nets.txt $(COMMON) FORCE
 	$(call update_hash)
 
 $(ECO_STAGE)/e4_route.odb: $(ECO_HASH)/route
-	$(call run_eco,route,ECO_ROUTE_IN=$(ECO_STAGE)/e3_place.odb ECO_ROUTE_NETS=$(ECO_STAGE)/e3_place_nets.txt \
+	$(call run_eco,route,ECO_ROUTE_START=$(ECO_START) ECO_ROUTE_IN=$(ECO_STAGE)/e3_place.odb \
+	  ECO_ROUTE_NETS=$(ECO_STAGE)/e3_place_nets.txt ECO_ROUTE_FREE=$(ROOT)/eco/free_nets.txt \
 	  ECO_ROUTE_OUT=$@ ECO_ROUTE_WORK=$(ECO)/route_1,_1)
 
 # Timing repair on the extracted design: hold buffers and Vt swaps
@@ -136,7 +137,7 @@ $(ECO_HASH)/reroute: $(ECO_STAGE)/e5_repair.odb $(ECO_STAGE)/e5_repair_nets.txt 
 # A repair that changed no net leaves nothing to route
 $(ECO_STAGE)/e6_route.odb: $(ECO_HASH)/reroute
 	if [ -s $(ECO_STAGE)/e5_repair_nets.txt ]; then \
-	  cd $(ROOT) && ECO_ROUTE_IN=$(ECO_STAGE)/e5_repair.odb ECO_ROUTE_NETS=$(ECO_STAGE)/e5_repair_nets.txt \
+	  cd $(ROOT) && ECO_ROUTE_START=$(ECO_START) ECO_ROUTE_IN=$(ECO_STAGE)/e5_repair.odb ECO_ROUTE_NETS=$(ECO_STAGE)/e5_repair_nets.txt \
 	  ECO_ROUTE_OUT=$@ ECO_ROUTE_WORK=$(ECO)/route_2 openroad -no_init -exit eco/route.tcl 2>&1 | tee $(ECO_LOGS)/route_2.log; \
 	else \
 	  echo "No net changed in the repair" | tee $(ECO_LOGS)/route_2.log && cp $(ECO_STAGE)/e5_repair.odb $@; \
@@ -200,3 +201,11 @@ eco-checks: $(ECO_FINAL)/$(DESIGN)_slow.lib
 # Release 1.1's sign-off on the ECO's database
 eco-signoff: eco-handoff eco-checks
 	signoff run signoff/lirone_pri_eco.toml -j 4 $(SIGNOFF_FLAGS)
+
+# Picture of the ECO's area for the README: release 1.0's cells, the new cells and the routed nets' wiring
+eco-image: $(ECO_FINAL)/$(DESIGN).odb
+	mkdir -p build/image
+	cd $(ROOT) && ECO_IMAGE_START=$(ECO_START) ECO_IMAGE_FINAL=$(ECO_FINAL)/$(DESIGN).odb \
+	  ECO_IMAGE_NETS="$(wildcard $(ECO)/route_1/eco_route_nets.txt $(ECO)/route_2/eco_route_nets.txt)" \
+	  ECO_IMAGE_OUT=build/image/eco_shapes.txt openroad -no_init -exit scripts/eco_image.tcl
+	klayout -zz -r scripts/eco_image.py -rd shapes=build/image/eco_shapes.txt -rd image=doc/eco_layout.png

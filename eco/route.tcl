@@ -6,6 +6,7 @@ set work $::env(ECO_ROUTE_WORK)
 file mkdir $work
 set names_file $work/eco_route_nets.txt
 set in_def $work/eco_route_in.def
+set fixed_def $work/eco_route_fixed.def
 set routed_def $work/eco_route_routed.def
 set splice_def $work/eco_route_splice.def
 set names_def $work/eco_route_splice_names.def
@@ -80,91 +81,74 @@ proc read_names {file} {
   return $names
 }
 
-# Scratch session, started below: hold every other net as special wiring and route the list
+# Extent of a net's terminals
+proc net_extent {net} {
+  set x0 {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    } else {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# Scratch session, started below: hold every other net's wiring, fixed near the listed nets and
+# special elsewhere, and route the list
 if {[info exists ::env(ECO_ROUTE_SCRATCH)]} {
 
-  # Read the block from its DEF. The router crashes on nets made special in a database read
-  # from the .odb.
+  # Read the block from its DEF, whose held nets carry the FIXED wiring type
   set lef_dir $platform/lef
   foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
                fakeregfile_128x64.lef fakeregfile_64x64.lef} {
     read_lef $lef_dir/$lef
   }
-  read_def $in_def
+  read_def $fixed_def
   set block [ord::get_db_block]
 
-  # Clear the listed nets
+  # Clear the listed nets. Every other net's wiring is FIXED in this DEF: the detailed router
+  # keeps it as it is, judges the new wiring against it with every rule, and rips up only
+  # the listed nets.
   set listed {}
   foreach name [read_names $names_file] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      error "net $name is not in $in_def"
+      error "net $name is not in $fixed_def"
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     dict set listed $net 1
   }
-
-  # Make every other net special, with its wiring copied shape by shape into special wires.
-  # Both routers then leave it alone, and the detailed router keeps off its shapes.
   set held 0
   set bare 0
-  set shapes 0
-  set widened 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $listed $net]} {
       continue
     }
     incr held
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr bare
-      }
-      $net setSpecial
-      continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr bare
     }
-    lassign [wire_shapes $wire] segments vias
-    set special [odb::dbSWire_create $net ROUTED]
-    foreach segment $segments {
-      odb::dbSBox_create $special {*}$segment NONE
-    }
-    foreach via $vias {
-      odb::dbSBox_create $special {*}$via NONE
-    }
-    incr shapes [expr {[llength $segments] + [llength $vias]}]
-
-    # Keep new wiring at the wider spacing of a held clock net. Special wiring carries no
-    # non-default rule, so each of the net's metal shapes gets an obstruction grown by the
-    # spacing that the rule adds.
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      set metal $segments
-      foreach via $vias {
-        lassign $via object x y
-        foreach box [$object getBoxes] {
-          lappend metal [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
-      }
-      foreach shape $metal {
-        lassign $shape layer x0 y0 x1 y1
-        set layer_rule [$rule getLayerRule $layer]
-        if {$layer_rule eq "NULL" || [$layer_rule getSpacing] <= [$layer getSpacing]} {
-          continue
-        }
-        set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
-        odb::dbObstruction_create $block $layer [expr {$x0 - $extra}] [expr {$y0 - $extra}] \
-          [expr {$x1 + $extra}] [expr {$y1 + $extra}]
-        incr widened
-      }
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
   }
-  puts "Held $held nets as special wiring with $shapes shapes, $bare of them with pins but no wiring"
-  puts "Obstructions for the spacing rules of held clock nets: $widened"
 
   # Route globally with the settings of the routing stage. The global router finds clock
   # nets through the timer, so the views and constraints are read for that alone.
@@ -175,22 +159,80 @@ if {[info exists ::env(ECO_ROUTE_SCRATCH)]} {
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -congestion_iterations 100 -congestion_report_file $work/eco_route_congestion.rpt -verbose
 
-  # Repair antennas on the global routes of the listed nets, the only ones checked here.
-  # Only the wiring is spliced back, so a repair that adds cells stops the stage.
-  set cells [llength [$block getInsts]]
-  if {[check_antennas]} {
-    repair_antennas -iterations 5
-    if {[llength [$block getInsts]] != $cells} {
-      error "antenna repair added [expr {[llength [$block getInsts]] - $cells}] cells"
+  # Held nets whose terminals lie apart from every listed net's guides, by 3 um or more, cannot
+  # meet new wiring. The router would load and check their fixed wiring in every pass, so they
+  # are held as special wiring instead, copied shape by shape, which it only keeps off. Near the
+  # listed nets, held wiring stays fixed and is checked with every rule.
+  set reach [expr {round(3 * [dbu])}]
+  set tile [expr {10 * [dbu]}]
+  set near_boxes {}
+  set guide_boxes {}
+  dict for {net -} $listed {
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      lappend guide_boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  foreach guide $guide_boxes {
+    lassign $guide x0 y0 x1 y1
+    set box [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+    for {set tx [expr {[lindex $box 0] / $tile}]} {$tx <= [lindex $box 2] / $tile} {incr tx} {
+      for {set ty [expr {[lindex $box 1] / $tile}]} {$ty <= [lindex $box 3] / $tile} {incr ty} {
+        dict lappend near_boxes "$tx,$ty" $box
+      }
+    }
+  }
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $listed $net]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    lassign [net_extent $net] x0 y0 x1 y1
+    set near 0
+    if {$x0 ne ""} {
+      for {set tx [expr {$x0 / $tile}]} {!$near && $tx <= $x1 / $tile} {incr tx} {
+        for {set ty [expr {$y0 / $tile}]} {!$near && $ty <= $y1 / $tile} {incr ty} {
+          if {![dict exists $near_boxes "$tx,$ty"]} continue
+          foreach box [dict get $near_boxes "$tx,$ty"] {
+            lassign $box bx0 by0 bx1 by1
+            if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+              set near 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {!$near} {
+      dict set far $net [wire_shapes $wire]
     }
   }
 
-  # Route in detail. The router picks access points from the cells alone, blind to the held
-  # wiring, so a pin under busy M2 tracks needs more candidates than the default to find a
-  # free one. Markers left after ten iterations are such pins, which more iterations do not clear.
+  set special_nets 0
+  set shapes 0
+  dict for {net wiring} $far {
+    lassign $wiring segments vias
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach segment $segments {
+      odb::dbSBox_create $special {*}$segment NONE
+    }
+    foreach via $vias {
+      odb::dbSBox_create $special {*}$via NONE
+    }
+    incr shapes [expr {[llength $segments] + [llength $vias]}]
+    odb::dbWire_destroy [$net getWire]
+    $net setSpecial
+    incr special_nets
+  }
+  puts "Held $held nets, $bare of them with pins but no wiring: [expr {$held - $special_nets}] with fixed wiring near the listed nets, $special_nets apart from them as special wiring with $shapes shapes"
+
+  # Route in detail. The router picks access points from the cells alone, blind to the
+  # fixed wiring, so a pin under busy M2 tracks needs more candidates than the default. The
+  # session stops after five passes, since a marker left then sits on fixed wiring that no
+  # further pass can move.
   detailed_route \
     -output_drc $work/eco_route_drc.rpt \
-    -droute_end_iter 10 \
+    -droute_end_iter 5 \
     -min_access_points 8 \
     -verbose 1
   set violations 0
@@ -199,7 +241,7 @@ if {[info exists ::env(ECO_ROUTE_SCRATCH)]} {
   }
   puts "Detailed routing markers: $violations"
   set antennas [check_antennas -report_file $work/eco_route_antenna.rpt]
-  puts "Routed nets with antenna violations: $antennas"
+  puts "Nets with antenna violations: $antennas"
 
   # Write the routed DEF and the listed nets' guides
   write_def $routed_def
@@ -262,36 +304,241 @@ proc database_state {block} {
   return $state
 }
 
-# Route in a scratch session read from the DEF. Where markers are left, they sit on pins whose
+# Free the held nets whose wiring on M1 or M2 lies on a shape of a cell that release 1.0 lacks,
+# or closer to it than the layer's spacing. The cell went where only filler was, and fixed
+# wiring over its pin or obstruction is a short that the router cannot mend. A net's wiring is
+# looked at only where its terminals' extent meets the new cells'.
+proc cell_shapes {inst layers} {
+  set shapes {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] in $layers} {
+        lappend shapes [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  foreach obstruction [$master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni $layers} continue
+    set x0 [$obstruction xMin]
+    set x1 [$obstruction xMax]
+    set y0 [$obstruction yMin]
+    set y1 [$obstruction yMax]
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+    if {$orient ni {R0 MX MY R180}} {
+      error "[$inst getName] has orientation $orient"
+    }
+    lappend shapes [list $layer [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
+      [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]]
+  }
+  return $shapes
+}
+
+proc crossing_held_nets {block start_file listed} {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $start_file
+  set start_block [[$start_db getChip] getBlock]
+  set layers {M1 M2}
+
+  # New cells' shapes, grown by the spacing, in tiles of 2 um
+  set tile [expr {2 * [dbu]}]
+  set shapes {}
+  set new_cells 0
+  set ::new_cells {}
+  foreach inst [$block getInsts] {
+    if {[$start_block findInst [$inst getName]] eq "NULL"} {
+      dict set ::new_cells [$inst getName] 1
+    }
+    if {[[$inst getMaster] getType] ne "CORE" || [$start_block findInst [$inst getName]] ne "NULL"} continue
+    incr new_cells
+    set box [$inst getBBox]
+    if {$new_cells == 1} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ex0 ey0 ex1 ey1
+    } else {
+      set ex0 [expr {min($ex0, [$box xMin])}]
+      set ey0 [expr {min($ey0, [$box yMin])}]
+      set ex1 [expr {max($ex1, [$box xMax])}]
+      set ey1 [expr {max($ey1, [$box yMax])}]
+    }
+    foreach shape [cell_shapes $inst $layers] {
+      lassign $shape layer x0 y0 x1 y1
+      set grow [$layer getSpacing]
+      set shape [list [$layer getName] [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+      lappend shapes $shape
+      for {set tx [expr {([lindex $shape 1]) / $tile}]} {$tx <= [lindex $shape 3] / $tile} {incr tx} {
+        for {set ty [expr {([lindex $shape 2]) / $tile}]} {$ty <= [lindex $shape 4] / $tile} {incr ty} {
+          dict lappend tiles "$tx,$ty" $shape
+        }
+      }
+    }
+  }
+  odb::dbDatabase_destroy $start_db
+  if {!$new_cells} {
+    return {}
+  }
+
+  set crossing {}
+  set looked 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $listed $net] || [$net getWire] eq "NULL"} continue
+    lassign [net_extent $net] x0 y0 x1 y1
+    if {$x0 eq "" || $x0 > $ex1 || $x1 < $ex0 || $y0 > $ey1 || $y1 < $ey0} continue
+    incr looked
+    lassign [wire_shapes [$net getWire]] segments vias
+    set metal {}
+    foreach segment $segments {
+      lassign $segment layer sx0 sy0 sx1 sy1
+      lappend metal [list [$layer getName] $sx0 $sy0 $sx1 $sy1]
+    }
+    foreach via $vias {
+      lassign $via object vx vy
+      foreach box [$object getBoxes] {
+        lappend metal [list [[$box getTechLayer] getName] [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
+          [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
+      }
+    }
+    set hit 0
+    foreach shape $metal {
+      lassign $shape layer sx0 sy0 sx1 sy1
+      if {$layer ni $layers} continue
+      for {set tx [expr {$sx0 / $tile}]} {!$hit && $tx <= $sx1 / $tile} {incr tx} {
+        for {set ty [expr {$sy0 / $tile}]} {!$hit && $ty <= $sy1 / $tile} {incr ty} {
+          if {![dict exists $tiles "$tx,$ty"]} continue
+          foreach other [dict get $tiles "$tx,$ty"] {
+            lassign $other olayer ox0 oy0 ox1 oy1
+            if {$olayer eq $layer && $sx0 < $ox1 && $sx1 > $ox0 && $sy0 < $oy1 && $sy1 > $oy0} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} break
+    }
+    if {$hit} {
+      lappend crossing $net
+    }
+  }
+  puts "New cells: $new_cells; held nets near them: $looked, with M1 or M2 wiring on their shapes: [llength $crossing]"
+  return $crossing
+}
+
+set crossing [crossing_held_nets $block $::env(ECO_ROUTE_START) $listed]
+set freed {}
+foreach net $crossing {
+  dict set listed $net 1
+  lappend freed [$net getName]
+}
+puts "Freed [llength $crossing] held nets whose wiring lies on new cells: [join $freed { }]"
+
+# Free the held nets that earlier runs of this stage had to free, each with its reason in the file
+if {[info exists ::env(ECO_ROUTE_FREE)]} {
+  set named {}
+  foreach line [split [exec cat $::env(ECO_ROUTE_FREE)] "\n"] {
+    set name [lindex [split $line "#"] 0]
+    set name [string trim $name]
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      error "$::env(ECO_ROUTE_FREE) names $name, which is no signal net"
+    }
+    if {![dict exists $listed $net]} {
+      dict set listed $net 1
+      lappend freed [$net getName]
+      lappend named [$net getName]
+    }
+  }
+  puts "Freed [llength $named] held nets named in $::env(ECO_ROUTE_FREE): [join $named { }]"
+}
+
+# Route in a scratch session read from the DEF. Where markers of the ECO are left, they sit on pins whose
 # access the held wiring blocks. The held nets that each marker names are then freed and routed
 # too, and the session runs again, at most three times. The block is never routed again as a whole.
 set state_before [database_state $block]
 write_def $in_def
-set freed {}
 for {set attempt 1} {1} {incr attempt} {
   set names [open $names_file w]
   foreach net [dict keys $listed] {
     puts $names [$net getName]
   }
   close $names
+  exec python3 $splice_tool fix $in_def $names_file $fixed_def >@ stdout
   puts "Nets to route: [dict size $listed], attempt $attempt"
   puts "Starting the scratch routing session, log in $work/eco_route_scratch_$attempt.log"
   file delete $work/eco_route_drc.rpt
   set ::env(ECO_ROUTE_SCRATCH) 1
-  exec [info nameofexecutable] -no_init -exit [file normalize [info script]] |& tee $work/eco_route_scratch_$attempt.log >@ stdout
+  set failed [catch {exec [info nameofexecutable] -no_init -exit [file normalize [info script]] \
+    |& tee $work/eco_route_scratch_$attempt.log >@ stdout} message]
   unset ::env(ECO_ROUTE_SCRATCH)
-  lassign [exec cat $figures_file] - held - bare - violations - antennas
-  if {$violations == 0 || $attempt == 4} {
-    break
-  }
 
-  # Free the held nets that a marker names. A marker between a listed net and the supply
-  # names none, so the held nets of the cells within 0.3 um of it are freed instead.
-  set blocking {}
-  set reach [expr {round(0.3 * [dbu])}]
+  # A pin left without an access point stops the router (DRT-1231). Its net is freed, so that
+  # the held wiring round it stays fixed, which pin access does not count as a blockage.
+  if {$failed} {
+    set log [exec cat $work/eco_route_scratch_$attempt.log]
+    if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> cell pin]} {
+      error "scratch routing session $attempt failed: $message"
+    }
+    set net [[[$block findInst $cell] findITerm $pin] getNet]
+    if {[dict exists $listed $net]} {
+      error "listed net [$net getName] has a pin without access point, $cell/$pin"
+    }
+    dict set listed $net 1
+    lappend freed [$net getName]
+    puts "Freed [$net getName], whose pin $cell/$pin had no access point in attempt $attempt"
+    continue
+  }
+  lassign [exec cat $figures_file] - held - bare - violations - antennas
+
+  # Sort the markers. One that names a listed net or a new cell is the ECO's. One between held
+  # nets alone lies in wiring that neither the ECO nor the router changed, as release 1.0 has it.
+  set eco_markers {}
+  set held_markers 0
   foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
       {srcs: ([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} \
       [exec cat $work/eco_route_drc.rpt]] {
+    set ours 0
+    foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $sources] {
+      if {$kind eq "net"} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [dict exists $listed $net]} {
+          set ours 1
+        }
+      } elseif {[dict exists $::new_cells $name]} {
+        set ours 1
+      }
+    }
+    if {$ours || ![regexp {(net|inst):} $sources]} {
+      lappend eco_markers [list $sources $x0 $y0 $x1 $y1]
+    } else {
+      incr held_markers
+    }
+  }
+  if {[regexp -all -line {^\s*violation type} [exec cat $work/eco_route_drc.rpt]] != $violations} {
+    error "the marker report of attempt $attempt does not parse"
+  }
+  puts "Markers of attempt $attempt: [llength $eco_markers] on listed nets or new cells, $held_markers between held nets alone"
+  if {![llength $eco_markers] || $attempt == 4} {
+    break
+  }
+
+  # Free the held nets that an ECO marker names. A marker between a listed net and the supply
+  # names none, so the held nets of the cells within 0.3 um of it are freed instead.
+  set blocking {}
+  set reach [expr {round(0.3 * [dbu])}]
+  foreach marker $eco_markers {
+    lassign $marker sources x0 y0 x1 y1
     set named 0
     foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
       set net [$block findNet $name]
@@ -316,14 +563,14 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   if {![dict size $blocking]} {
-    puts "The $violations markers name no held net to free"
+    puts "The [llength $eco_markers] markers name no held net to free"
     break
   }
   foreach net [dict keys $blocking] {
     dict set listed $net 1
     lappend freed [$net getName]
   }
-  puts "Freed [dict size $blocking] held nets named by $violations markers: [join [lmap net [dict keys $blocking] {$net getName}] { }]"
+  puts "Freed [dict size $blocking] held nets named by [llength $eco_markers] markers: [join [lmap net [dict keys $blocking] {$net getName}] { }]"
 }
 puts "FIGURE eco_route freed [llength $freed] attempts $attempt"
 set out [open $work/eco_route_freed.txt w]
@@ -331,8 +578,8 @@ foreach name $freed {
   puts $out $name
 }
 close $out
-if {$violations != 0} {
-  error "detailed routing left $violations DRC markers (see $work/eco_route_drc.rpt)"
+if {[llength $eco_markers]} {
+  error "detailed routing left [llength $eco_markers] markers on listed nets or new cells (see $work/eco_route_drc.rpt)"
 }
 if {$antennas != 0} {
   error "$antennas routed nets break antenna rules (see $work/eco_route_antenna.rpt)"
@@ -474,5 +721,6 @@ write_def $work/eco_route_out.def
 exec python3 $splice_tool compare $in_def $work/eco_route_out.def $routed_def $names_file >@ stdout
 write_db $::env(ECO_ROUTE_OUT)
 
-puts [format "FIGURE eco_route nets_routed %d held %d drc %d runtime %d s" $routed $held $violations \
+puts [format "FIGURE eco_route nets_routed %d held %d drc %d held_only_markers %d runtime %d s" $routed $held \
+  [llength $eco_markers] $held_markers \
   [expr {[clock seconds] - $start}]]

@@ -91,6 +91,31 @@ def splice(base_path, routed_path, names_path, names_out_path, wiring_out_path):
     print(f"Spliced {len(names)} nets and {len(new_vias)} new vias into {wiring_out_path}")
 
 
+def fix(base_path, names_path, out_path):
+    """Copy a DEF with every net's wiring FIXED but the listed nets'. The detailed router keeps
+    fixed wiring as it is, checks new wiring against it with every rule, and rips up only the
+    rest."""
+    listed = set(read_names(names_path))
+    section = None
+    net = None
+    fixed = 0
+    with open(base_path) as stream, open(out_path, "w") as out:
+        for line in stream:
+            words = line.split()
+            if section is None:
+                if words[:1] == ["NETS"] and words[-1] == ";":
+                    section = "NETS"
+            elif words[:2] == ["END", "NETS"]:
+                section = None
+            elif words[:1] == ["-"]:
+                net = words[1]
+            if section and net is not None and net not in listed and "+ ROUTED " in line:
+                line = line.replace("+ ROUTED ", "+ FIXED ", 1)
+                fixed += 1
+            out.write(line)
+    print(f"Fixed the wiring of {fixed} nets, left {len(listed)} listed nets free, in {out_path}")
+
+
 def split_wiring(text):
     """Connections and properties of a net entry, and its wiring."""
     found = WIRING.search(text)
@@ -146,8 +171,9 @@ def compare(before_path, after_path, routed_path, names_path):
 
 
 if __name__ == "__main__":
-    commands = {"splice": (splice, 5), "compare": (compare, 4)}
+    commands = {"splice": (splice, 5), "compare": (compare, 4), "fix": (fix, 3)}
     if len(sys.argv) < 2 or sys.argv[1] not in commands or len(sys.argv) != commands[sys.argv[1]][1] + 2:
         raise SystemExit("usage: splice_def.py splice BASE.def ROUTED.def NETS.txt NAMES_OUT.def WIRING_OUT.def\n"
-                         "       splice_def.py compare BEFORE.def AFTER.def ROUTED.def NETS.txt")
+                         "       splice_def.py compare BEFORE.def AFTER.def ROUTED.def NETS.txt\n"
+                         "       splice_def.py fix BASE.def NETS.txt OUT.def")
     commands[sys.argv[1]][0](*sys.argv[2:])
