@@ -74,6 +74,7 @@ proc slvt_master {inst} {
 # changes. Registers and clock cells keep their flavor.
 set setup_target 2.0
 set swapped {}
+set swapped_registers {}
 for {set round 0} {$round < 60} {incr round} {
   set path_end [lindex [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
                           -group_path_count 1 -endpoint_path_count 1] 0]
@@ -95,12 +96,29 @@ for {set round 0} {$round < 60} {incr round} {
     lappend swapped [plain_name $inst]
     incr changed
   }
+
+  # Swap the path's own flip-flops once its logic is all SLVT. The architecture keeps
+  # registers LVT, so each such swap is listed as a deviation.
+  if {!$changed} {
+    foreach pin [concat [[$path_end path] pins] [list [$path_end pin]]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || !([$iterm isOutputSignal] || $pin eq [$path_end pin])} continue
+      set inst [$iterm getInst]
+      set master [slvt_master $inst]
+      if {$master eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+      $inst swapMaster $master
+      lappend swapped [plain_name $inst]
+      lappend swapped_registers [plain_name $inst]
+      incr changed
+    }
+  }
   puts [format "Setup %.1f ps at %s: %d cells to SLVT" $slack $endpoint $changed]
   if {!$changed} {
-    puts "No LVT logic is left on the worst setup path"
+    puts "No LVT cell is left on the worst setup path"
     break
   }
 }
+puts "Registers swapped to SLVT: [llength $swapped_registers] [join $swapped_registers { }]"
 puts "FIGURE eco_repair setup swaps [llength $swapped]"
 
 # Buffer every hold endpoint below 2 ps, as release 1.0's routed ECO did
