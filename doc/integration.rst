@@ -461,15 +461,14 @@ Release 1.1
 
 Release 1.1 adds the read-only register ``INTEG_COUNT`` at 0x018 (lirone-PRI interface, Registers) by an ECO
 on release 1.0's final database, described in lirone-PRI specification, Release 1.1. The outline, the pins
-and their order, the macros, the grid and the clock tree stand as in release 1.0. The ECO adds 450 cells in
-the west block and sweeps 297, and every other cell keeps its place.
+and their order, the macros, the grid and the clock tree stand as in release 1.0. The ECO adds 200 cells in
+the west block, removes none, and every other cell keeps its place.
 
 Its text views are in ``handoff/release-1.1/``, and ``make eco-handoff`` writes every view into
-``build/eco/handoff/``. In run 08a the LEF and the pin order are equal to release 1.0's. The Liberty views
-and the resolved SDCs differ only in their timing figures, since the port registers' mean clock arrival moved
-by less than 0.5 ps.
+``build/eco/handoff/``. In run 09b the LEF and the pin order are equal to release 1.0's. The Liberty views
+and the resolved SDCs differ only in their timing figures.
 
-Release 1.1 is not signed off. Sign-off of run 08a found shorts and spacing errors in the ECO area, where held
-release 1.0 wires cross the new cells (``runs/r08_eco.rst``), so its GDS must not be taken for the chip until a
-later run passes. Its timing views are usable for planning, since slack in both modes at every corner is
-within 2.5 ps of release 1.0's.
+Release 1.1 is not signed off. Sign-off of run 09b found eight M2 end-of-line errors in the ECO area, between
+held release 1.0 wires and new wiring (``runs/r09_eco_rectified.rst``), so its GDS must not be taken for the
+chip until a later run passes. Its timing views are usable for planning. Setup at SS is as in release 1.0,
+and hold at FF is 1.1 ps lower (+2.5 ps).

@@ -153,3 +153,21 @@ something is in this folder.
      - 0 router markers; sign-off 24 M2 shorts, 64 DRC markers
      - 49,313 cells, 450 added, 297 swept
      - r08_eco.rst
+   * - 09a
+     - release 1.1 ECO, rectified, routed against fixed wiring; stopped in its routing stage (DRT-1231)
+     -
+     -
+     -
+     -
+     - 3 router markers, then a pin without access point
+     -
+     - r09_eco_rectified.rst
+   * - 09b
+     - release 1.1 ECO on 07b's database, stage scripts of 2e21ad2; SIGNOFF FAIL (routing only)
+     - +4.0
+     - 0
+     - +2.5
+     - 0
+     - 0 router markers; sign-off 8 M2 end-of-line markers, 0 judged DRC markers, LVS clean
+     - 49,360 cells, 200 added, 0 swept, 345 nets rerouted
+     - r09_eco_rectified.rst

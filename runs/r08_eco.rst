@@ -9,6 +9,9 @@ of the swept gates were added after it (``eco/swept_except.py``), and ``signoff 
 signoff/lirone_pri_eco.toml --only frozen,goals`` then passed the frozen check on the same database. No run
 from a clean checkout with an empty ``build/`` has gone through both releases yet.
 
+Run 09 (``r09_eco_rectified.rst``) replaces this run: it rectifies the read-value registers in place and
+routes against fixed wiring.
+
 Patch and placement
 ===================
 

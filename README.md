@@ -50,9 +50,9 @@ corner: SS (0.63 V, 100 C), TT and FF.
 the project's own checks passing on the same database, and `runs/signoff.csv` holds its figures. The release
 run on that database also passes (below). No item of release 1.0 is pending.
 
-**Release 1.1: not signed off** (run 08a): the `INTEG_COUNT` ECO on run 07b's database ends with
-`SIGNOFF FAIL lirone_pri_eco`, with four items in `signoff/pending` (routing, DRC, LVS and nets rerouted).
-See Release 1.1 below.
+**Release 1.1: not signed off** (run 09b): the `INTEG_COUNT` ECO on run 07b's database passes 29 sign-off
+checks, equivalence, LVS, frozen and the goals among them, and fails on eight M2 end-of-line markers in
+routing, the one item in `signoff/pending`. See Release 1.1 below.
 
 ## Release 1.0
 
@@ -131,40 +131,56 @@ saturation counts have latched since the compute reset, so that software can tel
 integration). It is made as a functional ECO on release 1.0's final database, and release 1.0's RTL, bench,
 constraints and flow are unchanged, so `make signoff` still rebuilds and signs off release 1.0.
 
+![The ECO's area after routing](doc/eco_layout.png)
+
+The picture shows the ECO's area in run 09b's final database, drawn by `make eco-image`: release 1.0's cells
+in grey, the 200 new cells in red, and the wiring of the 346 routed nets (M2 blue, M3 green, M4 orange, M5
+purple, M6 teal).
+
 - The RTL and bench changes are patches in `eco/`, which make applies to a copy in `build/eco/src`. The
   copy's synthesis is the reference netlist of `signoff/lirone_pri_eco.toml`.
-- `make eco-signoff` runs the ECO as stages on release 1.0's final database (`eco/cones.tcl`, `patch.tcl`,
-  `place.tcl`, `route.tcl`, `repair.tcl`, `fill.tcl`, then release 1.0's `flow/finish.tcl` in the ECO's own
-  root), builds the hand-off views, runs the own checks on the ECO's database and then the sign-off run.
-  `make release` runs `make signoff` and then `make eco-signoff`.
-- Run 08a (`runs/r08_eco.rst`), from commit `cc3fd3a` on run 07b's database: 450 cells added (goal at most
-  892), 297 release 1.0 gates swept, 0 moved; 714 changed nets routed, 23 held nets freed where markers blocked
-  a pin, and every other net's wiring unchanged by the splice. Slack in both modes at every corner stayed within 2.5 ps of release
-  1.0's (setup +4.1 ps at SS, hold +3.6 ps at FF), so no repair was needed. Register-file leads, bank nets,
-  IR drop (1.16 % VDD, 1.22 % VSS), power (104.8 mW) and the SLVT share (8.95 %) are as in release 1.0. All
-  16 chains shift (chain 11 now 436 flip-flops).
-- 25 sign-off checks pass, among them equivalence with the patched RTL's netlist, gate simulation, slack,
-  clocks and IR, and the frozen check passed once the swept gates were listed. The own checks pass on the
-  ECO's database. The release run on that database (`signoff run signoff/lirone_pri_eco.toml --release`)
-  passed 28 checks, with frozen, the record, the committed views and all six release faults of the own
-  checks, and failed on the four pending items, which a release does not allow.
-- The hand-off text views of release 1.1 are committed in `handoff/release-1.1/`, apart from release 1.0's
-  in `handoff/`. The GDS, netlist and SPEF are in `build/eco/handoff/` after `make eco-handoff`.
+- `make eco-signoff` runs the ECO as stages on release 1.0's final database, then builds the hand-off
+  views, runs the own checks on the ECO's database and the sign-off run. `make release` runs
+  `make signoff` and then `make eco-signoff`.
+- `eco/cones.tcl` copies the count's cone from the reference netlist by register name, and
+  `eco/rectify.tcl` puts a NOR and an OR gate in front of each read-value register, since release 1.0's
+  read multiplexer gives 0 at the new index. `eco/place.tcl` places the new cells with every release 1.0
+  cell locked, gives the count its own clock gate and buffer and joins its flip-flops to chain 10.
+- `eco/route.tcl` routes only the changed nets in a scratch session that holds every other net's wiring as
+  FIXED wiring, which the router checks new wiring against with every rule, and splices them back. Held
+  nets whose wiring lies on a new cell, and those that a marker names, are freed. `eco/repair.tcl`
+  repairs timing with Vt swaps and hold buffers, `eco/fill.tcl` fills the rows, and release 1.0's
+  `flow/finish.tcl` writes the GDS and views in the ECO's own root.
+- Run 09b (`runs/r09_eco_rectified.rst`), with the stage scripts of commit `2e21ad2` on run 07b's database:
+  200 cells added (goal at most 396), none removed or moved, 345 nets rerouted (goal at most 499). The
+  routing stage freed 93 held nets and left every other held net's wiring unchanged. Setup is +4.0 ps at SS,
+  hold +2.5 ps at FF (release 1.0: +4.0 and +3.6), TNS 0. Four count flip-flops are SLVT, against the
+  architecture's LVT registers, to close the count's carry chain at SS. Register-file leads, bank nets,
+  IR drop (1.15 % VDD, 1.22 % VSS), power (104.8 mW) and the SLVT share (8.93 %) are as in release 1.0, and
+  all 16 chains shift (chain 10 now 437 flip-flops).
+- Sign-off (`signoff run signoff/lirone_pri_eco.toml --record`) passed 29 checks, among them equivalence
+  with the patched RTL's netlist, LVS, DRC on its 36 drawn windows, frozen, the goals, gate simulation,
+  slack and IR, and failed on routing alone. The own checks pass on the ECO's database.
+- The hand-off text views of release 1.1 are in `handoff/release-1.1/`, apart from release 1.0's in
+  `handoff/`. The GDS, netlist and SPEF are in `build/eco/handoff/` after `make eco-handoff`.
+
+Run 08a (`runs/r08_eco.rst`) made the same change by copying the read multiplexer whole, which swept 297
+release 1.0 gates and rerouted 1,030 nets, and by holding the other nets as special wiring, which left M2
+shorts and corner-spacing markers in the ECO area. Run 09b replaces it.
 
 Open for release 1.1:
 
-- Routing, DRC and LVS fail in the ECO area: held release 1.0 wires cross the inside of new cells, and the
-  scratch router did not see them, nor apply corner spacing against held wiring (24 M2 shorts, 64 DRC
-  markers, 11 LVS shorts). A second attempt that freed the held nets crossing new cells and then the nets
-  of each marker of the router's own checker removed the shorts, but left 126 corner-spacing and
-  end-of-line markers after four passes, and was not kept (runs/r08).
-- Nets rerouted are 1,030 against the goal of 499. The count includes the 450 added and 297 removed nets,
-  since the read multiplexer is copied whole from the reference netlist; a smaller patch needs functional
-  matching of the old multiplexer, which no tool here gives.
+- Routing: eight M2 end-of-line markers between two held nets (`_00281_`, `_05984_`) and a new net and a
+  new count flip-flop, which the router did not report against fixed wiring (`signoff/pending`). Freeing
+  both nets in `eco/free_nets.txt` and routing again takes about an hour and was not run.
+- DRC was judged on the 36 windows that sign-off draws, and whether they cover the ECO area was not read.
+- The release run on run 09b's database (`--release`) is in `runs/r09_eco_rectified.rst` @RELEASE@
+- Hold at FF fell from +3.6 to +2.5 ps at `u_dump.push_last_q`, beside nets that the ECO freed. The repair
+  buffers hold below 2 ps only, so it was left.
 - The bench cannot see a count that steps one edge early or late, and no run counts past 304, so a fault of
   the RTL in either would pass it. Equivalence holds the netlist to the RTL only.
-- No run from a clean checkout has gone through both releases with one `make release`: run 08a started from
-  run 07b's database.
+- No run from a clean checkout has gone through both releases with one `make release`: run 09b started from
+  run 07b's database, and its stages ran one make target at a time.
 
 ## Building and testing
 
@@ -172,8 +188,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-t
 vectors, the sign-off command's lock, design, bench, mutants and coverage checks on release 1.0's RTL and,
 beside them, lock, design, bench and mutants on release 1.1's patched copy, then the four-state reset run,
 synthesis through placement, the early sign-off of the placed database, and the floorplan and scan check.
-On a clean checkout of `5cbe119` with an empty HOME it passed in 17 min 10 s, most of it placement and the
-mutants.
+On a clean checkout of `d743396` with an empty HOME it passed in 24 min 0 s, run beside the ECO's sign-off;
+alone, `5cbe119` took 17 min 10 s, most of it placement and the mutants.
 
 | Command | What it does |
 |---|---|
@@ -187,6 +203,7 @@ mutants.
 | `make eco-test` | lock, design, bench and mutants of release 1.1's patched copy (part of `make ci`) |
 | `make eco-signoff` | release 1.1: the ECO stages on release 1.0's final database, its views, own checks and sign-off |
 | `make eco-handoff-commit` | release 1.1's hand-off views, with the text views copied into `handoff/release-1.1/` |
+| `make eco-image` | the picture of the ECO's area, `doc/eco_layout.png` |
 | `make release` | `make signoff`, then `make eco-signoff` |
 
 Each stage saves a database under `build/flow/stages/` and reruns only when the content of its inputs changes.
@@ -206,9 +223,9 @@ KLayout and Python 3 with its standard library.
 | `tests/` | golden vectors, the four-state reset run, the scan shift simulation |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | synthesis settings and the OpenROAD Tcl of every stage, the pin order |
-| `scripts/` | own layout checks (slices, floorplan, clocks, Vt mix) and the layout picture |
+| `scripts/` | own layout checks (slices, floorplan, clocks, Vt mix), the worst-path report and the layout pictures |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `handoff/` | the committed text views for chip integration, written by `make handoff-commit`, and release 1.1's in `handoff/release-1.1/` |
-| `eco/` | release 1.1: the RTL, bench and design patches and the ECO's stage scripts |
+| `eco/` | release 1.1: the RTL, bench and design patches, the ECO's stage scripts, the rectification of the read value and the nets that routing frees up front |
 | `runs/` | the run table, the records of runs that decided something, and `signoff.csv` written by `signoff run --record` |
