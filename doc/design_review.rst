@@ -168,7 +168,7 @@ runs are described in lirone-PRI specification, Verification, and the sign-off c
      - ``eco/repair.tcl`` repairs every endpoint that the ECO takes below its target, release 1.0's paths
        included, with hold buffers and Vt swaps of equal footprint. Each is counted in the goals.
      - ``signoff run signoff/lirone_pri_eco.toml`` slack in both modes at SS, TT and FF, with the ten worst
-       paths before and after in ``runs/r08_eco.rst``
+       paths before and after in ``runs/r09_eco_rectified.rst``
    * - R21
      - With nets rerouted bounded at 1 %, run 06c's recovery from DRT-1231 freed about 163 nets a stop, and a
        whole-block fallback after three stops routes every net again. The router also moves neighbouring

@@ -157,7 +157,7 @@ The ten worst ``clk`` endpoints at SS are run 07b's list with the count's path t
 ``u_dump.push_last_q`` (+2.5 ps, +4.0 ps in 07b) and ``u_dump.clear_entry_q[5]/SI`` (+3.6 ps as in 07b),
 then ``vis_valid`` into ``u_distributor.in_valid_q`` (+3.8 ps) and ``u_model.land_q[1]`` into the new
 ``integ_count_q[30]/SI`` (+5.4 ps). The repair buffers hold below 2 ps only, so the 1.5 ps that
-``push_last_q`` lost to the freed nets beside it was left.
+``push_last_q`` lost was left, and its cause was not traced.
 
 Other figures
 =============

@@ -156,7 +156,8 @@ purple, M6 teal).
   routing stage freed 93 held nets and left every other held net's wiring unchanged. Setup is +4.0 ps at SS,
   hold +2.5 ps at FF (release 1.0: +4.0 and +3.6), TNS 0. Four count flip-flops are SLVT, against the
   architecture's LVT registers, to close the count's carry chain at SS. Register-file leads, bank nets,
-  IR drop (1.15 % VDD, 1.22 % VSS), power (104.8 mW) and the SLVT share (8.93 %) are as in release 1.0, and
+  IR drop (1.15 % VDD, 1.22 % VSS) and power (104.8 mW) are as in release 1.0, the SLVT share is 8.93 %
+  (8.90 %), and
   all 16 chains shift (chain 10 now 437 flip-flops).
 - Sign-off (`signoff run signoff/lirone_pri_eco.toml --record`) passed 29 checks, among them equivalence
   with the patched RTL's netlist, LVS, DRC on its 36 drawn windows, frozen, the goals, gate simulation,
@@ -175,8 +176,8 @@ Open for release 1.1:
   both nets in `eco/free_nets.txt` and routing again takes about an hour and was not run.
 - DRC was judged on the 36 windows that sign-off draws, and whether they cover the ECO area was not read.
 - The release run on run 09b's database (`--release`) is in `runs/r09_eco_rectified.rst` @RELEASE@
-- Hold at FF fell from +3.6 to +2.5 ps at `u_dump.push_last_q`, beside nets that the ECO freed. The repair
-  buffers hold below 2 ps only, so it was left.
+- Hold at FF fell from +3.6 to +2.5 ps, at `u_dump.push_last_q` (+4.0 ps in release 1.0). The cause was not
+  traced, and the repair buffers hold below 2 ps only, so it was left.
 - The bench cannot see a count that steps one edge early or late, and no run counts past 304, so a fault of
   the RTL in either would pass it. Equivalence holds the netlist to the RTL only.
 - No run from a clean checkout has gone through both releases with one `make release`: run 09b started from
