@@ -210,6 +210,12 @@ windows cover the ECO area was not read. The own checks pass on the ECO's databa
 both modes at SS and FF, Vt and utilization, floorplan and scan, the scan shift of all 16 chains and the
 four-state run of the patched RTL.
 
+The release run on the same database, ``signoff run signoff/lirone_pri_eco.toml --release`` from commit
+``0deb64d``, ended ``SIGNOFF FAIL lirone_pri_eco``: 31 checks passed, among them the record of run 09b (18 of
+18 figures within 2 %), the committed views of ``handoff/release-1.1/`` and all six release faults of the own
+checks, planted in the ECO's root and each caught. Routing failed as below, and a release allows no pending
+item.
+
 Routing failed on eight M2 end-of-line markers, six keep-out and two spacing::
 
     fail rules/Lef58EolKeepOut/M2: 6 ... _00281_ and eco_net_06969 at 15.229 43.848 um, ...

@@ -175,7 +175,9 @@ Open for release 1.1:
   new count flip-flop, which the router did not report against fixed wiring (`signoff/pending`). Freeing
   both nets in `eco/free_nets.txt` and routing again takes about an hour and was not run.
 - DRC was judged on the 36 windows that sign-off draws, and whether they cover the ECO area was not read.
-- The release run on run 09b's database (`--release`) is in `runs/r09_eco_rectified.rst` @RELEASE@
+- The release run on run 09b's database (`signoff run signoff/lirone_pri_eco.toml --release`, from `0deb64d`)
+  passed 31 checks, with the record (18 of 18 figures), the committed views and all six release faults of
+  the own checks, and failed on routing alone, as a release allows no pending item.
 - Hold at FF fell from +3.6 to +2.5 ps, at `u_dump.push_last_q` (+4.0 ps in release 1.0). The cause was not
   traced, and the repair buffers hold below 2 ps only, so it was left.
 - The bench cannot see a count that steps one edge early or late, and no run counts past 304, so a fault of
