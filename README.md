@@ -191,8 +191,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-t
 vectors, the sign-off command's lock, design, bench, mutants and coverage checks on release 1.0's RTL and,
 beside them, lock, design, bench and mutants on release 1.1's patched copy, then the four-state reset run,
 synthesis through placement, the early sign-off of the placed database, and the floorplan and scan check.
-On a clean checkout of `d743396` with an empty HOME it passed in 24 min 0 s, run beside the ECO's sign-off;
-alone, `5cbe119` took 17 min 10 s, most of it placement and the mutants.
+On a clean checkout of `fec9398` with an empty HOME it passed in 24 min 1 s, most of it placement and the
+mutants (`5cbe119` took 17 min 10 s).
 
 | Command | What it does |
 |---|---|
