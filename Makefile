@@ -12,7 +12,7 @@ CONFIG := signoff/lirone_pri.toml
 
 help:
 	@echo "make test      lock, design, bench, mutants and coverage on the RTL (the CI test command runs 'make ci')"
-	@echo "make ci        everything that CI runs: model, bench, mutants, coverage, release 1.1's bench and mutants, four-state run, flow to placement, early sign-off, floorplan check"
+	@echo "make ci        everything that CI runs: model, bench, mutants, coverage, release 1.1's bench and mutants, the ECO route's marker test, four-state run, flow to placement, early sign-off, floorplan check"
 	@echo "make place     synthesis, floorplan and placement"
 	@echo "make finish    clock tree, routing, ECO and the final database, GDS, LEF and netlist"
 	@echo "make handoff   the hand-off views in build/handoff: GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, slice script"
@@ -47,7 +47,7 @@ early: $(STAGES)/3_3_place.odb
 # The benches of both releases run side by side, each printing when it ends
 ci: golden
 	$(MAKE) --no-print-directory -j 2 --output-sync=target test eco-test
-	$(MAKE) --no-print-directory xprop place early check-floorplan
+	$(MAKE) --no-print-directory eco-markers-test xprop place early check-floorplan
 
 handoff: $(HANDOFF)/SHA256SUMS
 

@@ -13,7 +13,7 @@ ECO_COPIED  := $(RTL) $(sort $(wildcard $(ROOT)/tb/*.sv)) $(ROOT)/design.json $(
                $(SHIFT_SDC) $(sort $(wildcard $(ROOT)/tests/cases/golden/*)) $(ROOT)/doc/specification.rst \
                $(sort $(wildcard $(ROOT)/model/*.py))
 
-.PHONY: eco-copy eco-synth eco-test
+.PHONY: eco-copy eco-synth eco-test eco-markers-test
 
 eco-copy:  $(ECO_SRC)/.patched
 eco-synth: $(ECO_RESULTS)/1_synth.v
@@ -35,6 +35,10 @@ $(ECO_SRC)/.synth_inputs: $(ECO_SRC)/.patched
 # Lock, design, bench and mutants of the patched copy, for CI
 eco-test: $(ECO_SRC)/.patched
 	signoff run signoff/lirone_pri_eco.toml --only lock,design,bench,mutants -j 4 --out build/signoff/eco_function
+
+# The route stage's reader and sorter of router markers, on good and broken reports
+eco-markers-test:
+	tclsh tests/eco_markers/run.tcl
 
 # Reference netlist of the patched RTL, synthesized with release 1.0's settings
 $(ECO_HASH)/synth: $(ECO_SRC)/.synth_inputs FORCE
@@ -109,8 +113,8 @@ $(ECO_STAGE)/e3_place.odb: $(ECO_HASH)/place
 $(ECO_STAGE)/e3_place_nets.txt: $(ECO_STAGE)/e3_place.odb
 
 # Only the changed nets routed, every other net held
-$(ECO_HASH)/route: $(ECO_STAGE)/e3_place.odb $(ECO_STAGE)/e3_place_nets.txt $(ROOT)/eco/route.tcl $(ROOT)/eco/splice_def.py \
-                   $(ROOT)/eco/free_nets.txt $(COMMON) FORCE
+$(ECO_HASH)/route: $(ECO_STAGE)/e3_place.odb $(ECO_STAGE)/e3_place_nets.txt $(ROOT)/eco/route.tcl $(ROOT)/eco/markers.tcl \
+                   $(ROOT)/eco/splice_def.py $(ROOT)/eco/free_nets.txt $(COMMON) FORCE
 	$(call update_hash)
 
 $(ECO_STAGE)/e4_route.odb: $(ECO_HASH)/route
@@ -131,7 +135,7 @@ $(ECO_STAGE)/e5_repair_nets.txt: $(ECO_STAGE)/e5_repair.odb
 
 # The repair's nets routed the same way
 $(ECO_HASH)/reroute: $(ECO_STAGE)/e5_repair.odb $(ECO_STAGE)/e5_repair_nets.txt $(ROOT)/eco/route.tcl \
-                     $(ROOT)/eco/splice_def.py $(COMMON) FORCE
+                     $(ROOT)/eco/markers.tcl $(ROOT)/eco/splice_def.py $(COMMON) FORCE
 	$(call update_hash)
 
 # A repair that changed no net leaves nothing to route

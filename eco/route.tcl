@@ -13,6 +13,8 @@ set names_def $work/eco_route_splice_names.def
 set figures_file $work/eco_route_figures.txt
 set guides_file $work/eco_route_guides.txt
 set splice_tool [file join [file dirname [file normalize [info script]]] splice_def.py]
+set check_file $work/eco_route_check.rpt
+source [file join [file dirname [file normalize [info script]]] markers.tcl]
 
 # Shapes of a wire: segments as {layer x0 y0 x1 y1} and vias as {via x y}. The path iterator
 # leaves out the router's patches, so they are taken from the wire's encoding, where each
@@ -81,33 +83,24 @@ proc read_names {file} {
   return $names
 }
 
-# Extent of a net's terminals
+# Extent of a net's terminals, empty for a net that has none
 proc net_extent {net} {
-  set x0 {}
+  set boxes {}
   foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    if {$x0 eq ""} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    } else {
-      set x0 [expr {min($x0, [$box xMin])}]
-      set y0 [expr {min($y0, [$box yMin])}]
-      set x1 [expr {max($x1, [$box xMax])}]
-      set y1 [expr {max($y1, [$box yMax])}]
-    }
+    lappend boxes [[$iterm getInst] getBBox]
   }
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      if {$x0 eq ""} {
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      } else {
-        set x0 [expr {min($x0, [$box xMin])}]
-        set y0 [expr {min($y0, [$box yMin])}]
-        set x1 [expr {max($x1, [$box xMax])}]
-        set y1 [expr {max($y1, [$box yMax])}]
-      }
+      lappend boxes [$bpin getBBox]
     }
   }
+  if {![llength $boxes]} {
+    return {{} {} {} {}}
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
   return [list $x0 $y0 $x1 $y1]
 }
 
@@ -238,6 +231,8 @@ if {[info exists ::env(ECO_ROUTE_SCRATCH)]} {
   set violations 0
   if {[file exists $work/eco_route_drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type} [exec cat $work/eco_route_drc.rpt]]
+  } else {
+    close [open $work/eco_route_drc.rpt w]
   }
   puts "Detailed routing markers: $violations"
   set antennas [check_antennas -report_file $work/eco_route_antenna.rpt]
@@ -254,8 +249,29 @@ if {[info exists ::env(ECO_ROUTE_SCRATCH)]} {
     }
   }
   close $guides
+
+  # The router leaves out a marker between two shapes that it did not route: a held wire and a
+  # new cell's pin, say, where the cell was placed by the end of a held wire (run 09b: eight M2
+  # end-of-line markers that only sign-off found). Its checker then runs again over the listed
+  # nets' guides, grown by 1 um, and judges every shape there.
+  set grow [dbu]
+  set area [list [expr {[tcl::mathfunc::min {*}[lmap box $guide_boxes {lindex $box 0}]] - $grow}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $guide_boxes {lindex $box 1}]] - $grow}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $guide_boxes {lindex $box 2}]] + $grow}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $guide_boxes {lindex $box 3}]] + $grow}]]
+  drt::check_drc -box $area -output_file $check_file -marker_name eco_check
+  set category [$block findMarkerCategory eco_check]
+  set checked [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+  if {$checked && ![file exists $check_file]} {
+    error "the check found $checked markers and wrote no report"
+  }
+  if {![file exists $check_file]} {
+    close [open $check_file w]
+  }
+  puts "Markers of the check over the listed nets' area ($area): $checked"
+
   set figures [open $figures_file w]
-  puts $figures "held $held bare $bare violations $violations antennas $antennas"
+  puts $figures "held $held bare $bare violations $violations antennas $antennas checked $checked"
   close $figures
   exit
 }
@@ -463,11 +479,32 @@ if {[info exists ::env(ECO_ROUTE_FREE)]} {
   puts "Freed [llength $named] held nets named in $::env(ECO_ROUTE_FREE): [join $named { }]"
 }
 
+# Class of a net that a marker names: listed, held, or other for supply nets. The name is
+# taken as the report spells it, then without its escapes.
+proc eco_net_class {block listed name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "a marker names net $name, which is not in the database"
+  }
+  if {[dict exists $listed $net]} {
+    return listed
+  }
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    return other
+  }
+  return held
+}
+
 # Route in a scratch session read from the DEF. Where markers of the ECO are left, they sit on pins whose
-# access the held wiring blocks. The held nets that each marker names are then freed and routed
-# too, and the session runs again, at most three times. The block is never routed again as a whole.
+# access the held wiring blocks, or by the end of a held wire. The held nets that each marker names
+# are then freed and routed too, and the session runs again, five sessions at most. The block is
+# never routed again as a whole.
 set state_before [database_state $block]
 write_def $in_def
+set attempts 5
 for {set attempt 1} {1} {incr attempt} {
   set names [open $names_file w]
   foreach net [dict keys $listed] {
@@ -487,7 +524,7 @@ for {set attempt 1} {1} {incr attempt} {
   # the held wiring round it stays fixed, which pin access does not count as a blockage.
   if {$failed} {
     set log [exec cat $work/eco_route_scratch_$attempt.log]
-    if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> cell pin]} {
+    if {$attempt == $attempts || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> cell pin]} {
       error "scratch routing session $attempt failed: $message"
     }
     set net [[[$block findInst $cell] findITerm $pin] getNet]
@@ -499,37 +536,48 @@ for {set attempt 1} {1} {incr attempt} {
     puts "Freed [$net getName], whose pin $cell/$pin had no access point in attempt $attempt"
     continue
   }
-  lassign [exec cat $figures_file] - held - bare - violations - antennas
+  lassign [exec cat $figures_file] - held - bare - violations - antennas - checked
 
-  # Sort the markers. One that names a listed net or a new cell is the ECO's. One between held
-  # nets alone lies in wiring that neither the ECO nor the router changed, as release 1.0 has it.
+  # Sort the markers. One of the router's that names a listed net or a new cell, or names
+  # nothing, is the ECO's. One between held nets alone lies in wiring that neither the ECO nor
+  # the router changed, as release 1.0 has it. Of the check's markers, those that name a held
+  # net and a listed net or a new cell are the ECO's too; those that name only listed nets or
+  # new cells are the router's to judge, and it reported them or found none there.
+  set router_markers [read_markers $work/eco_route_drc.rpt]
+  set check_markers [read_markers $check_file]
+  if {[llength $router_markers] != $violations || [llength $check_markers] != $checked} {
+    error "attempt $attempt: the reports hold [llength $router_markers] and [llength $check_markers] markers, the sessions counted $violations and $checked"
+  }
   set eco_markers {}
   set held_markers 0
-  foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
-      {srcs: ([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} \
-      [exec cat $work/eco_route_drc.rpt]] {
-    set ours 0
-    foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $sources] {
-      if {$kind eq "net"} {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [dict exists $listed $net]} {
-          set ours 1
-        }
-      } elseif {[dict exists $::new_cells $name]} {
-        set ours 1
-      }
-    }
-    if {$ours || ![regexp {(net|inst):} $sources]} {
+  set check_held 0
+  set check_ours 0
+  set net_class [list eco_net_class $block $listed]
+  foreach marker $router_markers {
+    lassign $marker type sources layer x0 y0 x1 y1
+    lassign [sort_marker $sources $net_class $::new_cells] ours held_nets
+    if {$ours || ![llength [marker_objects $sources]]} {
       lappend eco_markers [list $sources $x0 $y0 $x1 $y1]
     } else {
       incr held_markers
     }
   }
-  if {[regexp -all -line {^\s*violation type} [exec cat $work/eco_route_drc.rpt]] != $violations} {
-    error "the marker report of attempt $attempt does not parse"
+  foreach marker $check_markers {
+    lassign $marker type sources layer x0 y0 x1 y1
+    lassign [sort_marker $sources $net_class $::new_cells] ours held_nets
+    if {$ours && [llength $held_nets]} {
+      lappend eco_markers [list $sources $x0 $y0 $x1 $y1]
+      puts "Check marker of the ECO: $type on $layer at ($x0, $y0) - ($x1, $y1): $sources"
+    } elseif {$ours} {
+      incr check_ours
+    } else {
+      incr check_held
+    }
   }
-  puts "Markers of attempt $attempt: [llength $eco_markers] on listed nets or new cells, $held_markers between held nets alone"
-  if {![llength $eco_markers] || $attempt == 4} {
+  puts "Markers of attempt $attempt: router [llength $router_markers], check [llength $check_markers];\
+    [llength $eco_markers] of the ECO, $held_markers of the router's and $check_held of the check's between held\
+    nets alone, $check_ours of the check's on listed nets or new cells alone"
+  if {![llength $eco_markers] || $attempt == $attempts} {
     break
   }
 
