@@ -22,12 +22,12 @@ lirone_pri_eco,core_area_um2,15213.6
 lirone_pri_eco,die_area_um2,16692.6
 lirone_pri_eco,excepted_endpoints,388
 lirone_pri_eco,exceptions,22
-lirone_pri_eco,hold_slack_ns,0.002459
+lirone_pri_eco,hold_slack_ns,0.002552
 lirone_pri_eco,max_delays_ns,5
 lirone_pri_eco,multicycles,7
 lirone_pri_eco,period_ns,1
-lirone_pri_eco,power_mw,104.806
-lirone_pri_eco,setup_slack_ns,0.004002
+lirone_pri_eco,power_mw,104.805
+lirone_pri_eco,setup_slack_ns,0.003984
 lirone_pri_eco,synth_cells,42915
 lirone_pri_eco,timed_endpoints,26660
-lirone_pri_eco,wire_length_um,241026
+lirone_pri_eco,wire_length_um,241007
