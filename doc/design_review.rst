@@ -168,7 +168,7 @@ runs are described in lirone-PRI specification, Verification, and the sign-off c
      - ``eco/repair.tcl`` repairs every endpoint that the ECO takes below its target, release 1.0's paths
        included, with hold buffers and Vt swaps of equal footprint. Each is counted in the goals.
      - ``signoff run signoff/lirone_pri_eco.toml`` slack in both modes at SS, TT and FF, with the ten worst
-       paths before and after in ``runs/r09_eco_rectified.rst``
+       paths before and after in ``runs/r09_eco_rectified.rst`` and ``runs/r10_eco_route_check.rst``
    * - R21
      - With nets rerouted bounded at 1 %, run 06c's recovery from DRT-1231 freed about 163 nets a stop, and a
        whole-block fallback after three stops routes every net again. The router also moves neighbouring
@@ -178,10 +178,12 @@ runs are described in lirone-PRI specification, Verification, and the sign-off c
        the DEF, or held as special wiring where it lies apart from the changed nets. Only the changed nets
        are routed and spliced back, and there is no whole-block fallback.
        Held nets whose wiring lies on a new cell's shapes, and those that a remaining marker names, are
-       freed. The read-value registers are rectified in place rather than given a copy of the read
+       freed. The router's checker runs again over the changed nets' area, since the router does not
+       report a marker between a held wire and a new cell's pin, and frees the held nets that it names. The read-value registers are rectified in place rather than given a copy of the read
        multiplexer, whose copy in run 08a swept 297 of release 1.0's gates with their nets.
      - The ``frozen`` check's ``nets_rerouted`` against its goal, ``eco/route.tcl``'s comparison of every held
-       net, and the route logs in ``runs/r08_eco.rst`` and ``runs/r09_eco_rectified.rst``
+       net, ``make eco-markers-test``, ``signoff run`` routing, and the route logs in ``runs/r08_eco.rst``,
+       ``runs/r09_eco_rectified.rst`` and ``runs/r10_eco_route_check.rst``
    * - R22
      - A count clocked from the distributor's gate, which opens on the swap beat's first edge, steps seven
        edges before the saturation counts latch, or never. A read in between sees a new count with old

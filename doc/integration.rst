@@ -465,10 +465,12 @@ and their order, the macros, the grid and the clock tree stand as in release 1.0
 the west block, removes none, and every other cell keeps its place.
 
 Its text views are in ``handoff/release-1.1/``, and ``make eco-handoff`` writes every view into
-``build/eco/handoff/``. In run 09b the LEF and the pin order are equal to release 1.0's. The Liberty views
-and the resolved SDCs differ only in their timing figures.
+``build/eco/handoff/``. In run 10a the LEF and the pin order are equal to release 1.0's. The Liberty views
+and the resolved SDCs differ only in their timing figures, and are equal to run 09b's.
 
-Release 1.1 is not signed off. Sign-off of run 09b found eight M2 end-of-line errors in the ECO area, between
-held release 1.0 wires and new wiring (``runs/r09_eco_rectified.rst``), so its GDS must not be taken for the
-chip until a later run passes. Its timing views are usable for planning. Setup at SS is as in release 1.0,
-and hold at FF is 1.1 ps lower (+2.5 ps).
+Release 1.1 is signed off: the release run of ``signoff/lirone_pri_eco.toml`` on run 10a's database ended
+``SIGNOFF PASS`` (``runs/r10_eco_route_check.rst``). Setup at SS is as in release 1.0 (+4.0 ps), and hold at
+FF is 1.0 ps lower (+2.6 ps, at ``u_dump.push_last_q``, whose capture clock the ECO's wiring slows by
+1.39 ps). A top that budgets hold inside the block from release 1.0's views should take release 1.1's.
+DRC was judged on the 36 windows that sign-off draws, which hold 33 of the ECO's 197 new cells; LVS and
+the routing check read the whole block.

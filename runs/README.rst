@@ -171,3 +171,12 @@ something is in this folder.
      - 0 router markers; sign-off 8 M2 end-of-line markers, 0 judged DRC markers, LVS clean
      - 49,360 cells, 200 added, 0 swept, 345 nets rerouted
      - r09_eco_rectified.rst
+   * - 10a
+     - release 1.1 ECO on 07b's database, stage scripts of ef03ebd, with the check of the routed area; release run SIGNOFF PASS
+     - +4.0
+     - 0
+     - +2.6
+     - 0
+     - 0 router markers, 0 of the area check; sign-off routing clean, 0 judged DRC markers, LVS clean
+     - 49,360 cells, 200 added, 0 swept, 331 nets rerouted
+     - r10_eco_route_check.rst

@@ -226,3 +226,8 @@ Both lie between a held release 1.0 net and new wiring or a new flip-flop, and t
 marker there. The likely cause, not traced, is that it does not judge the line ends of fixed wiring. The
 item is in ``signoff/pending``. The next routing run frees ``_00281_`` and ``_05984_`` through
 ``eco/free_nets.txt``, which costs about an hour.
+
+Run 10 (``runs/r10_eco_route_check.rst``) traced the cause: at both places the second shape is the M2 pin
+of a new count flip-flop, and the router's checker finds all eight markers whether the held wiring is FIXED
+or not, so the guess above was wrong. Run 10a freed both nets and checks the routed area with the router's
+checker.

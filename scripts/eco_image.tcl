@@ -49,8 +49,15 @@ set routed 0
 foreach file [split $::env(ECO_IMAGE_NETS)] {
   if {$file eq ""} continue
   foreach name [split [string trim [exec cat $file]] "\n"] {
+    # The fill stage renames a net that bears a cell's name with the suffix _net
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    if {$net eq "NULL"} {
+      set net [$block findNet ${name}_net]
+    }
+    if {$net eq "NULL"} {
+      error "routed net $name is not in the final database"
+    }
+    if {[$net getWire] eq "NULL"} continue
     incr routed
     set iterator [odb::dbWirePathItr]
     set path [odb::dbWirePath]

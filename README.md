@@ -50,9 +50,11 @@ corner: SS (0.63 V, 100 C), TT and FF.
 the project's own checks passing on the same database, and `runs/signoff.csv` holds its figures. The release
 run on that database also passes (below). No item of release 1.0 is pending.
 
-**Release 1.1: not signed off** (run 09b): the `INTEG_COUNT` ECO on run 07b's database passes 29 sign-off
-checks, equivalence, LVS, frozen and the goals among them, and fails on eight M2 end-of-line markers in
-routing, the one item in `signoff/pending`. See Release 1.1 below.
+**Release 1.1: SIGNOFF PASS** (run 10a): the `INTEG_COUNT` ECO on run 07b's database, with the stage
+scripts of `ef03ebd`, ended `SIGNOFF PASS lirone_pri_eco: 32 passed` in the release run (`signoff run
+signoff/lirone_pri_eco.toml --release` from `c2d6085`), with the record, the committed views and the
+planted faults of the own checks, and the own checks pass on its database. `signoff/pending` is gone. See
+Release 1.1 below for what is open.
 
 ## Release 1.0
 
@@ -133,8 +135,8 @@ constraints and flow are unchanged, so `make signoff` still rebuilds and signs o
 
 ![The ECO's area after routing](doc/eco_layout.png)
 
-The picture shows the ECO's area in run 09b's final database, drawn by `make eco-image`: release 1.0's cells
-in grey, the 200 new cells in red, and the wiring of the 346 routed nets (M2 blue, M3 green, M4 orange, M5
+The picture shows the ECO's area in run 10a's final database, drawn by `make eco-image`: release 1.0's cells
+in grey, the 200 new cells in red, and the wiring of the 331 routed nets (M2 blue, M3 green, M4 orange, M5
 purple, M6 teal).
 
 - The RTL and bench changes are patches in `eco/`, which make applies to a copy in `build/eco/src`. The
@@ -148,48 +150,55 @@ purple, M6 teal).
   cell locked, gives the count its own clock gate and buffer and joins its flip-flops to chain 10.
 - `eco/route.tcl` routes only the changed nets in a scratch session that holds every other net's wiring as
   FIXED wiring, which the router checks new wiring against with every rule, and splices them back. Held
-  nets whose wiring lies on a new cell, and those that a marker names, are freed. `eco/repair.tcl`
+  nets whose wiring lies on a new cell, and those that a marker names, are freed. After the router's
+  passes its checker runs again over the changed nets' area, since the router does not report a marker
+  between a held wire and a new cell's pin; a held net that such a marker names is freed too. `eco/repair.tcl`
   repairs timing with Vt swaps and hold buffers, `eco/fill.tcl` fills the rows, and release 1.0's
   `flow/finish.tcl` writes the GDS and views in the ECO's own root.
-- Run 09b (`runs/r09_eco_rectified.rst`), with the stage scripts of commit `2e21ad2` on run 07b's database:
-  200 cells added (goal at most 396), none removed or moved, 345 nets rerouted (goal at most 499). The
-  routing stage freed 93 held nets and left every other held net's wiring unchanged. Setup is +4.0 ps at SS,
-  hold +2.5 ps at FF (release 1.0: +4.0 and +3.6), TNS 0. Four count flip-flops are SLVT, against the
-  architecture's LVT registers, to close the count's carry chain at SS. Register-file leads, bank nets,
-  IR drop (1.15 % VDD, 1.22 % VSS) and power (104.8 mW) are as in release 1.0, the SLVT share is 8.93 %
-  (8.90 %), and
-  all 16 chains shift (chain 10 now 437 flip-flops).
-- Sign-off (`signoff run signoff/lirone_pri_eco.toml --record`) passed 29 checks, among them equivalence
-  with the patched RTL's netlist, LVS, DRC on its 36 drawn windows, frozen, the goals, gate simulation,
-  slack and IR, and failed on routing alone. The own checks pass on the ECO's database.
+- Run 10a (`runs/r10_eco_route_check.rst`), with the stage scripts of commit `ef03ebd` on run 07b's
+  database: 200 cells added (goal at most 396), none removed, resized or moved, 331 nets rerouted (goal at
+  most 499). The routing stage freed 78 held nets, routed in one session with no marker left, and left
+  every other held net's wiring unchanged. Slack at SS is +4.0 ps setup and +15.2 ps hold, at TT +223.4
+  and +7.9 ps, at FF +288.7 and +2.6 ps (release 1.0: +4.0, +14.7; +224.0, +7.9; +288.2, +3.6), TNS 0.
+  Four count flip-flops are SLVT, against the architecture's LVT registers, to close the count's carry
+  chain at SS (+12.3 ps). Register-file leads, bank nets, IR drop (1.15 % VDD, 1.22 % VSS) and power
+  (104.8 mW) are as in release 1.0, the SLVT share is 8.93 % (8.90 %), and all 16 chains shift (chain 10
+  now 437 flip-flops).
+- Sign-off: `signoff run signoff/lirone_pri_eco.toml --record` passed 29 checks, and its routing check
+  found no marker and failed only because the pending row had nothing left to cover; `c2d6085` removes the
+  row. The release run from `c2d6085` then passed all 32 checks: equivalence with the patched RTL's
+  netlist, LVS, routing, DRC on its 36 drawn windows, frozen, the goals, gate simulation, slack, IR, the
+  record of run 10a (18 of 18 figures), the committed views and the six planted faults. The own checks
+  pass on the ECO's database.
 - The hand-off text views of release 1.1 are in `handoff/release-1.1/`, apart from release 1.0's in
   `handoff/`. The GDS, netlist and SPEF are in `build/eco/handoff/` after `make eco-handoff`.
 
 Run 08a (`runs/r08_eco.rst`) made the same change by copying the read multiplexer whole, which swept 297
 release 1.0 gates and rerouted 1,030 nets, and by holding the other nets as special wiring, which left M2
-shorts and corner-spacing markers in the ECO area. Run 09b replaces it.
+shorts and corner-spacing markers in the ECO area. Run 09b (`runs/r09_eco_rectified.rst`) rectified the
+read-value registers in place and routed against fixed wiring, and its sign-off failed on eight M2
+end-of-line markers between held wires and new flip-flops' pins, which the router had not reported.
+Run 10a replaces both.
 
 Open for release 1.1:
 
-- Routing: eight M2 end-of-line markers between two held nets (`_00281_`, `_05984_`) and a new net and a
-  new count flip-flop, which the router did not report against fixed wiring (`signoff/pending`). Freeing
-  both nets in `eco/free_nets.txt` and routing again takes about an hour and was not run.
-- DRC was judged on the 36 windows that sign-off draws, and whether they cover the ECO area was not read.
-- The release run on run 09b's database (`signoff run signoff/lirone_pri_eco.toml --release`, from `0deb64d`)
-  passed 31 checks, with the record (18 of 18 figures), the committed views and all six release faults of
-  the own checks, and failed on routing alone, as a release allows no pending item.
-- Hold at FF fell from +3.6 to +2.5 ps, at `u_dump.push_last_q` (+4.0 ps in release 1.0). The cause was not
-  traced, and the repair buffers hold below 2 ps only, so it was left.
+- DRC is judged on the 36 windows of 10 um that sign-off draws (of 174); 33 of the ECO's 197 new
+  `eco_*` and `integ_count*` cells lie inside them, and the rest of the ECO area was not drawn.
+- Hold at FF fell from +4.0 to +2.6 ps at `u_dump.push_last_q` (+3.6 ps worst in release 1.0): its capture
+  clock comes 1.39 ps later, since the ECO's wiring runs beside the clock nets of its branch and adds up
+  to 0.7 fF to them. It stays above the repair stage's 2 ps floor and was left.
 - The bench cannot see a count that steps one edge early or late, and no run counts past 304, so a fault of
   the RTL in either would pass it. Equivalence holds the netlist to the RTL only.
-- No run from a clean checkout has gone through both releases with one `make release`: run 09b started from
-  run 07b's database, and its stages ran one make target at a time.
+- Run 10a started from run 07b's database and ran its stages one make target at a time. No run from a
+  clean checkout has yet gone through both releases with one `make release`.
+- Mutant 22 survives as in release 1.0.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests and regenerates the golden
 vectors, the sign-off command's lock, design, bench, mutants and coverage checks on release 1.0's RTL and,
-beside them, lock, design, bench and mutants on release 1.1's patched copy, then the four-state reset run,
+beside them, lock, design, bench and mutants on release 1.1's patched copy, then the test of the ECO
+route's marker reader on good and broken reports (`make eco-markers-test`), the four-state reset run,
 synthesis through placement, the early sign-off of the placed database, and the floorplan and scan check.
 On a clean checkout of `fec9398` with an empty HOME it passed in 24 min 1 s, most of it placement and the
 mutants (`5cbe119` took 17 min 10 s).
@@ -204,6 +213,7 @@ mutants (`5cbe119` took 17 min 10 s).
 | `make signoff` | everything above, the own layout checks, the scan and four-state runs and the whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make image` | the layout picture `doc/layout.png` from the final database |
 | `make eco-test` | lock, design, bench and mutants of release 1.1's patched copy (part of `make ci`) |
+| `make eco-markers-test` | the ECO route's marker reader and sorter on good and broken reports (part of `make ci`) |
 | `make eco-signoff` | release 1.1: the ECO stages on release 1.0's final database, its views, own checks and sign-off |
 | `make eco-handoff-commit` | release 1.1's hand-off views, with the text views copied into `handoff/release-1.1/` |
 | `make eco-image` | the picture of the ECO's area, `doc/eco_layout.png` |
@@ -214,7 +224,8 @@ Each stage saves a database under `build/flow/stages/` and reruns only when the 
 
 The tools the project needs are the machine's sign-off command `signoff` (only SIGNOFF PASS is signed off),
 OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog,
-KLayout and Python 3 with its standard library.
+KLayout, Tcl's shell `tclsh` (which `.ci/run` installs where it is missing) and Python 3 with its standard
+library.
 
 ## Contents
 
@@ -223,7 +234,7 @@ KLayout and Python 3 with its standard library.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking testbench and the SRAM models |
 | `model/` | the bit-exact reference model and the golden-vector generator |
-| `tests/` | golden vectors, the four-state reset run, the scan shift simulation |
+| `tests/` | golden vectors, the four-state reset run, the scan shift simulation, the test of the ECO route's marker reader |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | synthesis settings and the OpenROAD Tcl of every stage, the pin order |
 | `scripts/` | own layout checks (slices, floorplan, clocks, Vt mix), the worst-path report and the layout pictures |
