@@ -183,8 +183,18 @@ ECO_VIEWS := $(addprefix $(ECO_ROOT)/build/flow/final/$(DESIGN),.odb .gds .lef .
 ECO_MAKE := $(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(ECO_ROOT)/Makefile ROOT=$(ECO_ROOT) \
             $(addprefix -o ,$(ECO_VIEWS))
 
+# The sub-make takes the final views as old, so it never rebuilds the views that it derives
+# from them either: where the final views' content has changed, the hand-off folder is emptied
+# first, and every view is written again from the ECO's final database.
 eco-handoff: $(ECO_FINAL)/$(DESIGN)_slow.lib
+	@mkdir -p $(ECO)/handoff $(ECO)/handoff_work
+	cd $(ECO_FINAL) && sha256sum $(notdir $(ECO_VIEWS)) > $(ECO)/handoff_final.new
+	if ! cmp -s $(ECO)/handoff_final.new $(ECO)/handoff_final.sums; then \
+	  echo "eco-handoff: final views changed, writing every hand-off view again"; \
+	  rm -rf $(ECO)/handoff/* $(ECO)/handoff_final.sums $(ECO)/handoff_work/*; \
+	fi
 	$(ECO_MAKE) handoff
+	mv $(ECO)/handoff_final.new $(ECO)/handoff_final.sums
 
 # Committed copies of release 1.1's small text views, apart from release 1.0's
 eco-handoff-commit: eco-handoff

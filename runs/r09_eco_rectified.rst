@@ -230,4 +230,5 @@ item is in ``signoff/pending``. The next routing run frees ``_00281_`` and ``_05
 Run 10 (``runs/r10_eco_route_check.rst``) traced the cause: at both places the second shape is the M2 pin
 of a new count flip-flop, and the router's checker finds all eight markers whether the held wiring is FIXED
 or not, so the guess above was wrong. Run 10a freed both nets and checks the routed area with the router's
-checker.
+checker. Run 10 also found that the views committed in ``handoff/release-1.1/`` by run 09b were run 08a's,
+since ``make eco-handoff`` did not write them again.

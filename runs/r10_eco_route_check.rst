@@ -81,7 +81,7 @@ between held nets.
 
 The repair stage swapped the same four count flip-flops to SLVT as in run 09b (``integ_count_q[31]``,
 ``[1]``, ``[0]``, ``[2]``), added no hold buffer and changed no net, so the second routing stage had nothing
-to route. The hand-off text views came out equal to run 09b's.
+to route.
 
 Timing
 ======
@@ -231,6 +231,22 @@ The release run on the same database, ``signoff run signoff/lirone_pri_eco.toml 
 of 499 (1 % of release 1.0's 49,955 nets). Ports, pins, pin order, outline, placement and the clock tree are
 unchanged but for the exceptions listed. The six release faults are the own checks planted in the ECO's
 root, each of which failed as it should. Mutant 22 survives as in release 1.0.
+
+Hand-off views
+--------------
+
+``make eco-handoff`` runs release 1.0's hand-off rules in the ECO's root through a sub-make that takes the
+ECO's final views as old (``make -o``), so that it never rebuilds them by release 1.0's flow. That also
+kept it from rebuilding anything derived from them: the hand-off folder ``build/eco/handoff`` held the
+views that it first wrote, from run 08a's database (2026-12-26 20:02), through runs 09b and 10a. The views
+committed in ``handoff/release-1.1/`` by those runs were run 08a's, and sign-off's ``rebuilt`` item, which
+compares them with that folder, compared run 08a's views on both sides. The release run from ``c2d6085``
+above is therefore not a judgement of run 10a's views.
+
+Commit ``8c0e5d1`` empties the hand-off folder whenever the final views' content has changed, so that every
+view is written again from the ECO's final database, and commits run 10a's views: the LEF and the pin
+order are unchanged, and the Liberty views and resolved SDCs change in their figures (the clk arrival that
+the port budgets count from, 377.0 and 437.7 ps in run 08a's view, is 378.9 and 436.1 ps).
 
 The drawn DRC windows
 ---------------------

@@ -40,30 +40,30 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 
 # Port budgets count from the clock arrival at the registers. The arrivals are resolved on the
 # final layout at the slow corner, early for -min and late for -max, at these registers:
-# clk 377.0 ps early and 437.7 ps late at u_lane[0].u_lane.u_accumulate.acc_i_q[13]$_DFF_P_/CLK
-# hclk 110.0 ps early and 133.2 ps late at u_ahb.hold_wdata_q[12]$_DFF_P_/CLK
+# clk 378.9 ps early and 436.1 ps late at u_lane[0].u_lane.running_q[13]$_SDFFE_PP0P_/CLK
+# hclk 109.9 ps early and 133.0 ps late at u_ahb.hold_wdata_q[11]$_DFF_P_/CLK
 
 # Visibility input
 set vis_inputs [get_ports {vis_valid vis_bin[*] vis_data[*]}]
-set_input_delay -clock clk -max 837.7 $vis_inputs
-set_input_delay -clock clk -min 377.0 $vis_inputs
-set_output_delay -clock clk -max -37.7 [get_ports vis_ready]
-set_output_delay -clock clk -min -377.0 [get_ports vis_ready]
+set_input_delay -clock clk -max 836.1 $vis_inputs
+set_input_delay -clock clk -min 378.9 $vis_inputs
+set_output_delay -clock clk -max -36.1 [get_ports vis_ready]
+set_output_delay -clock clk -min -378.9 [get_ports vis_ready]
 
 # Dump output
 set dump_outputs [get_ports {dump_valid dump_last dump_data[*]}]
-set_input_delay -clock clk -max 887.7 [get_ports dump_ready]
-set_input_delay -clock clk -min 377.0 [get_ports dump_ready]
-set_output_delay -clock clk -max 12.3 $dump_outputs
-set_output_delay -clock clk -min -377.0 $dump_outputs
+set_input_delay -clock clk -max 886.1 [get_ports dump_ready]
+set_input_delay -clock clk -min 378.9 [get_ports dump_ready]
+set_output_delay -clock clk -max 13.9 $dump_outputs
+set_output_delay -clock clk -min -378.9 $dump_outputs
 
 # AHB-Lite
 set ahb_inputs [get_ports -filter "direction == input" ahb_*]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
-set_input_delay -clock hclk -max 2133.2 $ahb_inputs
-set_input_delay -clock hclk -min 110.0 $ahb_inputs
-set_output_delay -clock hclk -max 1866.8 $ahb_outputs
-set_output_delay -clock hclk -min -110.0 $ahb_outputs
+set_input_delay -clock hclk -max 2133.0 $ahb_inputs
+set_input_delay -clock hclk -min 109.9 $ahb_inputs
+set_output_delay -clock hclk -max 1867.0 $ahb_outputs
+set_output_delay -clock hclk -min -109.9 $ahb_outputs
 
 # Scan ports, chains 0 to 14 on clk and chain 15 on hclk
 set clk_scan_in {}
@@ -72,18 +72,18 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend clk_scan_in "scan_in\[$chain\]"
   lappend clk_scan_out "scan_out\[$chain\]"
 }
-set_input_delay -clock clk -max 3437.7 [get_ports $clk_scan_in]
-set_input_delay -clock clk -min 377.0 [get_ports $clk_scan_in]
-set_output_delay -clock clk -max 2562.3 [get_ports $clk_scan_out]
-set_output_delay -clock clk -min -377.0 [get_ports $clk_scan_out]
-set_input_delay -clock hclk -max 3133.2 [get_ports {scan_in[15]}]
-set_input_delay -clock hclk -min 110.0 [get_ports {scan_in[15]}]
-set_output_delay -clock hclk -max 2866.8 [get_ports {scan_out[15]}]
-set_output_delay -clock hclk -min -110.0 [get_ports {scan_out[15]}]
-set_input_delay -clock clk -max 3437.7 [get_ports scan_en]
-set_input_delay -clock clk -min 377.0 [get_ports scan_en]
-set_input_delay -clock hclk -max 3133.2 -add_delay [get_ports scan_en]
-set_input_delay -clock hclk -min 110.0 -add_delay [get_ports scan_en]
+set_input_delay -clock clk -max 3436.1 [get_ports $clk_scan_in]
+set_input_delay -clock clk -min 378.9 [get_ports $clk_scan_in]
+set_output_delay -clock clk -max 2563.9 [get_ports $clk_scan_out]
+set_output_delay -clock clk -min -378.9 [get_ports $clk_scan_out]
+set_input_delay -clock hclk -max 3133.0 [get_ports {scan_in[15]}]
+set_input_delay -clock hclk -min 109.9 [get_ports {scan_in[15]}]
+set_output_delay -clock hclk -max 2867.0 [get_ports {scan_out[15]}]
+set_output_delay -clock hclk -min -109.9 [get_ports {scan_out[15]}]
+set_input_delay -clock clk -max 3436.1 [get_ports scan_en]
+set_input_delay -clock clk -min 378.9 [get_ports scan_en]
+set_input_delay -clock hclk -max 3133.0 -add_delay [get_ports scan_en]
+set_input_delay -clock hclk -min 109.9 -add_delay [get_ports scan_en]
 
 # Give the clk scan inputs four cycles for their 3 ns budget. With scan_en at 0 no flop
 # selects its SI input, so these paths carry no data in this mode. The bench drives scan_in

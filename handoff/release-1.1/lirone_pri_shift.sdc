@@ -38,7 +38,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 
 # Port budgets count from the clock arrival at the registers. The arrivals are resolved on the
 # final layout at the slow corner, early for -min and late for -max, at these registers:
-# clk 391.0 ps early and 447.4 ps late at u_lane[0].u_lane.u_accumulate.read_issued_b_q$_SDFF_PP0_/CLK
+# clk 391.1 ps early and 447.4 ps late at u_lane[0].u_lane.u_accumulate.read_issued_b_q$_SDFF_PP0_/CLK
 # hclk 115.0 ps early and 133.7 ps late at u_ahb.fabric_state_q[3]$_DFF_P_/CLK
 
 # Ports on clk
@@ -51,9 +51,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
 set clk_inputs [get_ports $clk_inputs]
 set clk_outputs [get_ports $clk_outputs]
 set_input_delay -clock clk -max 3447.4 $clk_inputs
-set_input_delay -clock clk -min 391.0 $clk_inputs
+set_input_delay -clock clk -min 391.1 $clk_inputs
 set_output_delay -clock clk -max 2552.6 $clk_outputs
-set_output_delay -clock clk -min -391.0 $clk_outputs
+set_output_delay -clock clk -min -391.1 $clk_outputs
 
 # Ports on hclk
 set hclk_inputs [concat [get_ports -filter "direction == input" ahb_*] [get_ports {scan_in[15]}]]
@@ -65,7 +65,7 @@ set_output_delay -clock hclk -min -115.0 $hclk_outputs
 
 # Scan enable, which reaches both clocks
 set_input_delay -clock clk -max 3447.4 [get_ports scan_en]
-set_input_delay -clock clk -min 391.0 [get_ports scan_en]
+set_input_delay -clock clk -min 391.1 [get_ports scan_en]
 set_input_delay -clock hclk -max 3133.7 -add_delay [get_ports scan_en]
 set_input_delay -clock hclk -min 115.0 -add_delay [get_ports scan_en]
 
