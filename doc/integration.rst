@@ -466,9 +466,9 @@ the west block, removes none, and every other cell keeps its place.
 
 Its text views are in ``handoff/release-1.1/``, and ``make eco-handoff`` writes every view into
 ``build/eco/handoff/``. In run 10a the LEF and the pin order are equal to release 1.0's. The Liberty views
-and the resolved SDCs differ only in their timing figures. Until commit ``8c0e5d1`` the committed views of
+and the resolved SDCs differ only in their timing figures. Until commit ``d1cec65`` the committed views of
 release 1.1 were run 08a's, since ``make eco-handoff`` did not write them again; take the views of
-``8c0e5d1`` or later.
+``d1cec65`` or later.
 
 Release 1.1 is signed off: the release run of ``signoff/lirone_pri_eco.toml`` on run 10a's database ended
 ``SIGNOFF PASS`` (``runs/r10_eco_route_check.rst``). Setup at SS is as in release 1.0 (+4.0 ps), and hold at

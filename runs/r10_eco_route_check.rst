@@ -243,7 +243,7 @@ committed in ``handoff/release-1.1/`` by those runs were run 08a's, and sign-off
 compares them with that folder, compared run 08a's views on both sides. The release run from ``c2d6085``
 above is therefore not a judgement of run 10a's views.
 
-Commit ``8c0e5d1`` empties the hand-off folder whenever the final views' content has changed, so that every
+Commit ``d1cec65`` empties the hand-off folder whenever the final views' content has changed, so that every
 view is written again from the ECO's final database, and commits run 10a's views: the LEF and the pin
 order are unchanged, and the Liberty views and resolved SDCs change in their figures (the clk arrival that
 the port budgets count from, 377.0 and 437.7 ps in run 08a's view, is 378.9 and 436.1 ps).

@@ -55,7 +55,7 @@ scripts of `ef03ebd`, ended `SIGNOFF PASS lirone_pri_eco: 32 passed` in the rele
 signoff/lirone_pri_eco.toml --release` from `c2d6085`), with the record, the committed views and the
 planted faults of the own checks, and the own checks pass on its database. `signoff/pending` is gone.
 That run's `rebuilt` item compared run 08a's views on both sides, since `make eco-handoff` had not written
-the views again since run 08a (`runs/r10_eco_route_check.rst`). `8c0e5d1` mends that and commits run 10a's
+the views again since run 08a (`runs/r10_eco_route_check.rst`). `d1cec65` mends that and commits run 10a's
 views; no release run has judged them at this commit. See Release 1.1 below for what is open.
 
 ## Release 1.0
@@ -184,7 +184,7 @@ Run 10a replaces both.
 
 Open for release 1.1:
 
-- The views of run 10a's database, committed by `8c0e5d1`, have not been judged by a release run.
+- The views of run 10a's database, committed by `d1cec65`, have not been judged by a release run.
 - DRC is judged on the 36 windows of 10 um that sign-off draws (of 174); 33 of the ECO's 197 new
   `eco_*` and `integ_count*` cells lie inside them, and the rest of the ECO area was not drawn.
 - Hold at FF fell from +4.0 to +2.6 ps at `u_dump.push_last_q` (+3.6 ps worst in release 1.0): its capture
