@@ -248,6 +248,13 @@ view is written again from the ECO's final database, and commits run 10a's views
 order are unchanged, and the Liberty views and resolved SDCs change in their figures (the clk arrival that
 the port budgets count from, 377.0 and 437.7 ps in run 08a's view, is 378.9 and 436.1 ps).
 
+The release run from ``18f0101``, on run 10a's database with these views, ended::
+
+    PASS  rebuilt      7 of 7 items passed
+    PASS  faults       6 of 6 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS lirone_pri_eco: 32 passed; not applicable: antenna, levels
+
 The drawn DRC windows
 ---------------------
 

@@ -52,11 +52,11 @@ run on that database also passes (below). No item of release 1.0 is pending.
 
 **Release 1.1: SIGNOFF PASS** (run 10a): the `INTEG_COUNT` ECO on run 07b's database, with the stage
 scripts of `ef03ebd`, ended `SIGNOFF PASS lirone_pri_eco: 32 passed` in the release run (`signoff run
-signoff/lirone_pri_eco.toml --release` from `c2d6085`), with the record, the committed views and the
+signoff/lirone_pri_eco.toml --release` from `18f0101`), with the record, run 10a's committed views and the
 planted faults of the own checks, and the own checks pass on its database. `signoff/pending` is gone.
-That run's `rebuilt` item compared run 08a's views on both sides, since `make eco-handoff` had not written
-the views again since run 08a (`runs/r10_eco_route_check.rst`). `d1cec65` mends that and commits run 10a's
-views; no release run has judged them at this commit. See Release 1.1 below for what is open.
+An earlier release run, from `c2d6085`, had compared run 08a's views on both sides, since `make
+eco-handoff` had not written the views again since run 08a; `d1cec65` mends that
+(`runs/r10_eco_route_check.rst`). See Release 1.1 below for what is open.
 
 ## Release 1.0
 
@@ -168,10 +168,10 @@ purple, M6 teal).
   now 437 flip-flops).
 - Sign-off: `signoff run signoff/lirone_pri_eco.toml --record` passed 29 checks, and its routing check
   found no marker and failed only because the pending row had nothing left to cover; `c2d6085` removes the
-  row. The release run from `c2d6085` then passed all 32 checks: equivalence with the patched RTL's
+  row. The release run from `18f0101` then passed all 32 checks: equivalence with the patched RTL's
   netlist, LVS, routing, DRC on its 36 drawn windows, frozen, the goals, gate simulation, slack, IR, the
-  record of run 10a (18 of 18 figures), the committed views and the six planted faults. The own checks
-  pass on the ECO's database. The committed views it compared were run 08a's on both sides (above).
+  record of run 10a (18 of 18 figures), the committed views of run 10a's database and the six planted
+  faults. The own checks pass on the ECO's database.
 - The hand-off text views of release 1.1 are in `handoff/release-1.1/`, apart from release 1.0's in
   `handoff/`. The GDS, netlist and SPEF are in `build/eco/handoff/` after `make eco-handoff`.
 
@@ -184,7 +184,6 @@ Run 10a replaces both.
 
 Open for release 1.1:
 
-- The views of run 10a's database, committed by `d1cec65`, have not been judged by a release run.
 - DRC is judged on the 36 windows of 10 um that sign-off draws (of 174); 33 of the ECO's 197 new
   `eco_*` and `integ_count*` cells lie inside them, and the rest of the ECO area was not drawn.
 - Hold at FF fell from +4.0 to +2.6 ps at `u_dump.push_last_q` (+3.6 ps worst in release 1.0): its capture
