@@ -180,3 +180,12 @@ something is in this folder.
      - 0 router markers, 0 of the area check; sign-off routing clean, 0 judged DRC markers, LVS clean
      - 49,360 cells, 200 added, 0 swept, 331 nets rerouted
      - r10_eco_route_check.rst
+   * - 10b
+     - clean ``make release`` (clone of ef03ebd, fast-forwarded to 18f0101); SIGNOFF PASS for release 1.0 and release 1.1
+     - +4.0
+     - 0
+     - +2.6
+     - 0
+     - as 07b and 10a
+     - as 07b and 10a
+     - r10_eco_route_check.rst

@@ -182,6 +182,14 @@ west block: by up to 0.18 fF on the delay buffers' outputs, by 0.69 fF on ``clkb
 (51.24 to 51.93 fF) and by 0.35 fF on ``clkbuf_4_3_0_clk_flop_0_out`` (6.42 to 6.77 fF). None of these
 clock nets was rerouted. The slack stays above the repair stage's 2 ps floor, so no buffer was added.
 
+The finish stage's own report, which loads both corners in one session, reads -1.1 ps of hold at FF
+at ``vis_valid`` into ``u_distributor.in_valid_q`` on run 10a's database (release 1.0's reads +3.6 ps
+worst). The SDC times the input from the register whose clock arrival lies nearest the mean at every
+corner (``at_mean_arrival``), and with both corners loaded that is ``u_lane[1].u_lane.u_rotator.
+i_cos_high_q[5]`` on run 10a's database, whose FF arrival is 221.3 ps, against 233.8 ps for the register
+chosen on run 07b's. Sign-off, one corner a session, reads +4.2 ps on the same path (+4.6 ps in release
+1.0), and is the figure that counts.
+
 Other figures
 =============
 
@@ -254,6 +262,52 @@ The release run from ``18f0101``, on run 10a's database with these views, ended:
     PASS  faults       6 of 6 items passed
     PASS  record       18 of 18 items passed
     SIGNOFF PASS lirone_pri_eco: 32 passed; not applicable: antenna, levels
+
+Run 10b: both releases from a clean checkout
+============================================
+
+Run 10b ran ``make release`` in a clean clone of the repository with an empty ``build/`` and an empty HOME,
+at eight threads, beside run 10a's later stages, sign-off runs and a CI run on the same machine. The clone
+was of ``ef03ebd``; during release 1.0's routing it was fast-forwarded to ``c2d6085``, and during the ECO's
+routing stage to ``18f0101``. Those commits change ``signoff/pending``, ``runs/signoff.csv``, the views in
+``handoff/release-1.1/``, the ``eco-handoff`` recipe, ``scripts/eco_image.tcl`` and documents; the first
+two are read only by the sign-off runs, the views only by release 1.1's ``rebuilt`` item, and the recipe's
+make had been started before the change, so it built the views by the old recipe, which on an empty
+``build/`` writes them all. Every stage input is the same in all three commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+     - Result
+   * - start, synthesis of release 1.0
+     - 05:09
+     -
+   * - release 1.0 final database and views
+     - 07:01
+     -
+   * - ``signoff run signoff/lirone_pri.toml``
+     - 07:43
+     - ``SIGNOFF PASS lirone_pri: 29 passed``; every figure equal to run 07b's record (18 of 18)
+   * - ECO synthesis, cones, patch, place
+     - 07:48
+     - 33 sequential cells, 93 gates, 70 rectifying gates
+   * - ECO routing stage
+     - 08:16
+     - one session, 331 nets routed, 78 held nets freed, 0 markers of the ECO, 1,702 s
+   * - repair, fill, final database, views, hand-off, own checks, scan, four-state run
+     - 08:27
+     - the same four SLVT flip-flops, no hold buffer; every own check passes
+   * - ``signoff run signoff/lirone_pri_eco.toml``
+     - 09:00
+     - ``SIGNOFF PASS lirone_pri_eco: 30 passed``; figures equal to run 10a's (18 of 18), ``rebuilt`` 7 of 7
+       against the views committed by ``d1cec65``
+
+Both releases signed off from one ``make release`` in 3 hours 51 minutes. The ``lock`` check was not
+applicable in that clone, since no locked folder lies beside it; it passes in the working checkout, as in
+runs 07b and 10a. The ECO's results equal run 10a's: 200 cells added, 331 nets rerouted, setup +3.98 ps and
+hold +2.55 ps, 241,010 um of wire.
 
 The drawn DRC windows
 ---------------------

@@ -58,6 +58,12 @@ An earlier release run, from `c2d6085`, had compared run 08a's views on both sid
 eco-handoff` had not written the views again since run 08a; `d1cec65` mends that
 (`runs/r10_eco_route_check.rst`). See Release 1.1 below for what is open.
 
+**Both releases from a clean checkout** (run 10b): `make release` in a clean clone with an empty `build/`
+rebuilt release 1.0 (`SIGNOFF PASS lirone_pri: 29 passed`, every figure equal to run 07b's), applied the ECO
+and ended `SIGNOFF PASS lirone_pri_eco: 30 passed`, with figures equal to run 10a's, in 3 hours 51 minutes.
+The clone was fast-forwarded from `ef03ebd` to `18f0101` during the run, by commits that change no stage
+input (`runs/r10_eco_route_check.rst`).
+
 ## Release 1.0
 
 Release 1.0 hands `lirone_pri` to chip integration. Its design is commit `28391a0`, whose clean
@@ -191,8 +197,11 @@ Open for release 1.1:
   to 0.7 fF to them. It stays above the repair stage's 2 ps floor and was left.
 - The bench cannot see a count that steps one edge early or late, and no run counts past 304, so a fault of
   the RTL in either would pass it. Equivalence holds the netlist to the RTL only.
-- Run 10a started from run 07b's database and ran its stages one make target at a time. No run from a
-  clean checkout has yet gone through both releases with one `make release`.
+- Run 10b's clone moved from `ef03ebd` to `18f0101` while it ran (no stage input changed), and its `lock`
+  check was not applicable there, having no locked folder beside it.
+- The finish stage's own report, with both corners in one session, reads -1.1 ps of hold at FF at
+  `vis_valid`, since the SDC's reference register for the input budget changes with the ECO; sign-off,
+  one corner a session, reads +4.2 ps there.
 - Mutant 22 survives as in release 1.0.
 
 ## Building and testing
