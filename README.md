@@ -211,8 +211,8 @@ vectors, the sign-off command's lock, design, bench, mutants and coverage checks
 beside them, lock, design, bench and mutants on release 1.1's patched copy, then the test of the ECO
 route's marker reader on good and broken reports (`make eco-markers-test`), the four-state reset run,
 synthesis through placement, the early sign-off of the placed database, and the floorplan and scan check.
-On a clean checkout of `fec9398` with an empty HOME it passed in 24 min 1 s, most of it placement and the
-mutants (`5cbe119` took 17 min 10 s).
+On a clean checkout of `3c3c96e` with an empty HOME it passed in 24 min 33 s, most of it placement and the
+mutants (`fec9398` took 24 min 1 s).
 
 | Command | What it does |
 |---|---|
