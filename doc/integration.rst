@@ -474,5 +474,5 @@ Release 1.1 is signed off: the release run of ``signoff/lirone_pri_eco.toml`` on
 ``SIGNOFF PASS`` (``runs/r10_eco_route_check.rst``). Setup at SS is as in release 1.0 (+4.0 ps), and hold at
 FF is 1.0 ps lower (+2.6 ps, at ``u_dump.push_last_q``, whose capture clock the ECO's wiring slows by
 1.39 ps). A top that budgets hold inside the block from release 1.0's views should take release 1.1's.
-DRC was judged on the 36 windows that sign-off draws, which hold 33 of the ECO's 197 new cells; LVS and
-the routing check read the whole block.
+DRC was judged on 112 of the 174 windows of 10 um, in the release run and five more draws, which hold all
+197 of the ECO's new cells; LVS and the routing check read the whole block.

@@ -316,3 +316,9 @@ Sign-off runs the DRC deck on 36 of the die's 174 windows of 10 um, the same 36 
 the ECO's 197 new cells named ``eco_*`` or ``integ_count*`` lie inside a drawn window (the windows read from
 the clipped GDS files' M2 and M3 extents, the cells from the final DEF); the rest of the ECO area, run 09b's
 marker places included, was not drawn. LVS and the router's checker in ``routing`` read the whole block.
+
+Five more DRC runs on run 10a's database, ``signoff run signoff/lirone_pri_eco.toml --only drc --seed N``
+for N from 1 to 5, each with its own ``--out``, drew 36 windows each and passed with no judged marker
+(about 7.5 minutes each at four cores). With the release run's draw they cover 112 of the 174 windows
+(counted by window centre), and every one of the 197 new cells lies in a drawn window: 175 in seed 1's
+draw, 128 in seed 2's. The other 62 windows, away from the ECO, were judged in no run of release 1.1.

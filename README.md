@@ -190,8 +190,9 @@ Run 10a replaces both.
 
 Open for release 1.1:
 
-- DRC is judged on the 36 windows of 10 um that sign-off draws (of 174); 33 of the ECO's 197 new
-  `eco_*` and `integ_count*` cells lie inside them, and the rest of the ECO area was not drawn.
+- DRC: the release run draws 36 windows of 10 um of 174, which hold 33 of the ECO's 197 new cells. Five
+  DRC-only runs with other seeds passed with no judged marker; with the release run's draw they cover 112
+  windows and all 197 new cells. 62 windows, away from the ECO, were judged in no run of release 1.1.
 - Hold at FF fell from +4.0 to +2.6 ps at `u_dump.push_last_q` (+3.6 ps worst in release 1.0): its capture
   clock comes 1.39 ps later, since the ECO's wiring runs beside the clock nets of its branch and adds up
   to 0.7 fF to them. It stays above the repair stage's 2 ps floor and was left.
