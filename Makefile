@@ -5,6 +5,7 @@
 include flow/Makefile
 include flow/back.mk
 include eco/eco.mk
+include spares/spares.mk
 
 CONFIG := signoff/lirone_pri.toml
 
@@ -19,7 +20,8 @@ help:
 	@echo "make handoff-commit  make handoff, then copy its LEF, Liberty, SDC and pin order into handoff/ for committing"
 	@echo "make signoff   the whole sign-off run and the own layout checks"
 	@echo "make eco-signoff  release 1.1: the INTEG_COUNT ECO on release 1.0's final database, its views, checks and sign-off"
-	@echo "make release   both releases: make signoff, then make eco-signoff"
+	@echo "make spare-signoff  release 1.2: spare cells placed on release 1.1's final database, its views, checks and sign-off"
+	@echo "make release   all three releases: make signoff, eco-signoff and spare-signoff (run it with -j 3, each waits only for its start)"
 
 # Reference model self-tests, and the golden vectors it generates must equal the committed ones
 model:
@@ -47,7 +49,7 @@ early: $(STAGES)/3_3_place.odb
 # The benches of both releases run side by side, each printing when it ends
 ci: golden
 	$(MAKE) --no-print-directory -j 2 --output-sync=target test eco-test
-	$(MAKE) --no-print-directory eco-markers-test xprop place early check-floorplan
+	$(MAKE) --no-print-directory eco-markers-test drc-windows-test xprop place early check-floorplan
 
 handoff: $(HANDOFF)/SHA256SUMS
 
@@ -71,6 +73,7 @@ image: $(FINAL)/$(DESIGN).odb
 	klayout -zz -r scripts/layout_image.py -rd layout=build/image/final.def -rd image=doc/layout.png \
 	  -rd lefs="$(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_64x64.lef"
 
-# Release 1.0, then release 1.1 by ECO on its final database
-release: signoff
-	$(MAKE) --no-print-directory eco-signoff
+# Release 1.0, release 1.1 by ECO on its final database, and release 1.2 by spare cells on release 1.1's.
+# Each release's sign-off needs only its own database, so with -j the next release's stages run
+# beside the last one's sign-off.
+release: signoff eco-signoff spare-signoff

@@ -8,7 +8,9 @@ clock and power plans, and the design's own hazards. Only faults that could be s
 were kept, and the architecture was changed for each. Rows R1 to R14 come from the first review. Rows R15
 to R19 come from a second review of the corrected architecture. A later change to the architecture gets the
 same review and adds its rows here. Rows R20 to R23 come from the review of release 1.1, the ``INTEG_COUNT``
-register that an ECO adds to release 1.0's routed database (lirone-PRI specification, Release 1.1).
+register that an ECO adds to release 1.0's routed database (lirone-PRI specification, Release 1.1). Rows R24
+to R28 come from the review of release 1.2, the spare cells placed on release 1.1's final database
+(lirone-PRI specification, Release 1.2).
 
 The bench runs in the last column all pass on the RTL and on the synthesized and final netlists
 (``gatesim``), and the layout checks that the rows name (slack, crossings on the final netlist,
@@ -202,11 +204,58 @@ runs are described in lirone-PRI specification, Verification, and the sign-off c
      - The count is 32 bits, which wraps after about 37 minutes at the shortest integration.
      - ``+test=registers`` (300 integrations at 8 and 1 with ``hresetn`` pulses, then ``rst_n`` and counting
        again)
+   * - R24
+     - The floorplan and scan check fails on every ``SDF*`` cell that is on no chain, so the 72 tied spare
+       flip-flops would fail it, and every planted fault of the own checks with it.
+     - High
+     - The check leaves out exactly the ``spare_g*`` flip-flops whose ``D``, ``SI``, ``SE`` and ``CLK`` are on
+       their group's tie net, and the spare check requires 72 of them. The specification names them with the
+       reset synchronizers as the only non-scan registers.
+     - ``scripts/check_floorplan.tcl`` on release 1.2's placed database, and the release fault
+       ``spares_floorplan_spare_flop``, a spare flip-flop with its ``D`` on a function net, which it must fail
+   * - R25
+     - Release 1.1's routing freed 72 held nets for 197 new cells. At that rate 468 spares would free about
+       170, far over a bound of twice the 36 tie nets.
+     - High
+     - Spares take only sites where no held M1 or M2 wire or via lies within spacing of the cell's M1 and M2
+       shapes, found by query, with a free M2 track across each cell, and the routing stage counts and names
+       every net that it frees.
+     - The ``frozen`` check's ``nets_rerouted`` against its goal, with the route stage's list of freed nets
+       (``runs/r11_spares.rst``)
+   * - R26
+     - With the whole slice channel kept out, a register in the middle of lane 0's channel (about x 55.3, y
+       6.0 um) is more than 25 um from every free site, since the model table and bank A with their halos
+       bound it.
+     - Medium
+     - Only the bit-slice rows and their nets are kept out, and each lane puts one of its six groups in its
+       channel above the slice rows.
+     - The spare check's coverage distance on the final database, with the worst cell named
+   * - R27
+     - A fix that clocks a new AHB configuration bit from the nearest leaf, ``u_ahb.u_gate_command``'s, loses
+       both its clear (the gate is shut in reset) and its write (the gate opens on the accept edge), as R22
+       found for ``INTEG_COUNT``.
+     - Medium
+     - A spare flip-flop takes an ungated leaf of its clock, or a gate whose enable already covers the bit's
+       load and clear. The spare check reports each group's distance to the nearest ungated ``clk`` leaf,
+       and to the nearest ``hclk`` leaf in the west block.
+     - The spare check's clock-leaf distances, and the rule in lirone-PRI specification, Release 1.2 and
+       lirone-PRI integration, Release 1.2
+   * - R28
+     - Timing does move: 0.7 fF of release 1.1's wiring moved ``u_dump.push_last_q``'s capture clock by 1.39 ps
+       (+3.6 to +2.6 ps hold at FF), and a repair by hold buffer or Vt swap would break the kept netlist and
+       the resized goal.
+     - Medium
+     - Groups keep clear of the clock and data nets of the thinnest endpoints (``spares/critical.tcl``), a
+       group that takes an endpoint toward zero is moved, and function cells are never repaired. Each worst
+       slack stays within 1 ps of release 1.1's.
+     - Sign-off slack in both modes at SS, TT and FF, with the worst ten paths before and after
+       (``runs/r11_spares.rst``)
 
 The first review also settled lesser points. Configuration written during an integration is shadowed until
 the next swap. ``ENABLE`` resets to 0 and holds ``vis_ready`` low until software has reloaded the model.
 ``dump_last`` marks the end of each frame, so a receiver can realign after a frame that ``rst_n``
 abandoned. The clock trunk's taps are delay-matched so that the port registers of all lanes lie near their
-mean clock arrival. The reset synchronizer flip-flops are the only non-scan registers. The bin counts on AHB
+mean clock arrival. The reset synchronizer flip-flops are the only non-scan registers, with release 1.2's tied
+spare flip-flops. The bin counts on AHB
 are the bins per sweep and the sweeps per integration, because per-bin update counts would need 4 kbit that
 no memory of the block holds, and the tag sequence already fixes them.

@@ -327,7 +327,7 @@ Scan
 
 The block has 16 scan chains. Chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``hclk``
 flip-flops, so no chain crosses a clock and none needs a lockup latch. The four reset synchronizer flip-flops
-are the only registers off the chains. ``scan_en`` selects shift in every chain and opens every clock gate,
+are the only registers off the chains, with release 1.2's 72 tied spare flip-flops. ``scan_en`` selects shift in every chain and opens every clock gate,
 and it must be 0 outside shift. In shift both clocks run at 10 ns, and the scan ports have 3.0 ns outside the
 block. Every flip-flop passes its data on from QN, so a chain of odd length delivers it inverted.
 
@@ -476,3 +476,21 @@ FF is 1.0 ps lower (+2.6 ps, at ``u_dump.push_last_q``, whose capture clock the 
 1.39 ps). A top that budgets hold inside the block from release 1.0's views should take release 1.1's.
 DRC was judged on 112 of the 174 windows of 10 um, in the release run and five more draws, which hold all
 197 of the ECO's new cells; LVS and the routing check read the whole block.
+
+Release 1.2
+===========
+
+Release 1.2 adds 36 groups of spare cells (lirone-PRI specification, Release 1.2) to release 1.1's final
+database and changes nothing else. The function, the pins and their order, the outline, the macros, the grid,
+the clock tree and every release 1.1 cell's place and connections stand as in release 1.1. Its text views
+and the spare list are in ``handoff/release-1.2/``, and ``make spare-handoff`` writes every view into
+``build/spares/handoff/``.
+
+The spare list, ``lirone_pri_spares.txt``, gives each spare cell's name, cell, group and the lower-left corner of
+its placement in um. It is written from the final database by ``scripts/spare_list.tcl``.
+
+Release 1.2's base layers are fixed for every later fix of the block. A metal-only change may add, remove
+or move wiring and vias from M1 upward, connect spare cells, and take a used spare input off its group's tie
+net. It may not move, add, remove or resize a cell, fill and tap cells included, and it keeps the pins and the
+grid. A spare flip-flop that is used joins the nearest scan chain of its clock, and its ``CLK`` goes to an
+ungated leaf net of that clock or to a clock gate whose enable covers the bit's load and clear.

@@ -297,12 +297,34 @@ for {set chain 0} {$chain < 16} {incr chain} {
     fail "chain $chain holds flops of [dict keys $clocks], expected only $expected"
   }
 }
+
+# Spare flops hold no state and belong to no chain, but only while D, SI, SE and CLK all stay
+# on their own group's tie net. One with any of them on another net counts as unchained.
+proc tied_spare {inst} {
+  if {![regexp {^spare_g(\d+)_} [$inst getName] -> group]} {
+    return 0
+  }
+  foreach pin {D SI SE CLK} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getName] ne "spare_g${group}_tie"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set unchained 0
+set spares 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained $inst]} {
-    incr unchained
+    if {[tied_spare $inst]} {
+      incr spares
+    } else {
+      incr unchained
+    }
   }
 }
+puts "Tied spare flops left out of the chains: $spares"
 puts "Scan flops on the 16 chains: [dict size $chained], on none: $unchained"
 if {$unchained} {
   fail "$unchained scan flops are on no chain"

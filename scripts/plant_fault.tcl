@@ -6,6 +6,27 @@ set placed_db $stage_dir/3_3_place.odb
 set fault $::env(FAULT)
 puts "Planting $fault"
 
+# Move a pin onto another net. Spare cells and their nets may be dont_touch, which makes
+# odb ignore the move, so the flags are lifted for it and put back.
+proc move_pin {iterm net} {
+  set objects [list [$iterm getInst] $net]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend objects [$iterm getNet]
+  }
+  set flags [lmap object $objects {$object isDoNotTouch}]
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
+  $iterm disconnect
+  $iterm connect $net
+  foreach object $objects flag $flags {
+    $object setDoNotTouch $flag
+  }
+  if {[$iterm getNet] ne $net} {
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] did not move to [$net getName]"
+  }
+}
+
 switch $fault {
   stray_buffer {
     # Hang a buffer on the write-back net of lane 0's bank A, bit 0, which the flow keeps dont_touch
@@ -77,6 +98,48 @@ switch $fault {
     puts "Cut [[$iterm getNet] getName] at the SE pin of $name"
     $iterm disconnect
     write_db $final_db
+  }
+  bad_spare {
+    # Move an input of group 01's first NAND2 onto group 02's tie net
+    read_db $final_db
+    set block [ord::get_db_block]
+    set spare [$block findInst spare_g01_nand2_1]
+    set other [$block findNet spare_g02_tie]
+    if {$spare eq "NULL" || $other eq "NULL"} {
+      error "$final_db has no spare_g01_nand2_1 or no spare_g02_tie"
+    }
+    set iterm [$spare findITerm B]
+    set old [$iterm getNet]
+    move_pin $iterm $other
+    puts "Moved spare_g01_nand2_1/B from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to spare_g02_tie"
+    write_db $final_db
+  }
+  spare_flop_function_d {
+    # Hang the D of group 01's first spare flop on the D net of the nearest function flop
+    read_db $placed_db
+    set block [ord::get_db_block]
+    set spare [$block findInst spare_g01_sdfh_1]
+    if {$spare eq "NULL"} {
+      error "$placed_db has no spare_g01_sdfh_1"
+    }
+    lassign [$spare getLocation] x y
+    set nearest {}
+    foreach inst [$block getInsts] {
+      if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]] ||
+          [[$inst findITerm D] getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$inst getLocation] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $inst]
+      }
+    }
+    set flop [lindex $nearest 1]
+    set net [[$flop findITerm D] getNet]
+    move_pin [$spare findITerm D] $net
+    puts "Moved spare_g01_sdfh_1/D to [$net getName], the D net of [plain_name $flop]"
+    write_db $placed_db
   }
   unreset_ready {
     # Drop the reset of the register behind vis_ready
