@@ -494,3 +494,10 @@ or move wiring and vias from M1 upward, connect spare cells, and take a used spa
 net. It may not move, add, remove or resize a cell, fill and tap cells included, and it keeps the pins and the
 grid. A spare flip-flop that is used joins the nearest scan chain of its clock, and its ``CLK`` goes to an
 ungated leaf net of that clock or to a clock gate whose enable covers the bit's load and clear.
+
+Release 1.2 is signed off on run 11a's database (``runs/r11_spares.rst``). Slack moves by at most 0.25 ps at
+SS and TT. At FF the port budgets' reference register moved, so the inputs' external delays are 1.8 ps longer:
+setup is +287.0 ps (+288.7 in release 1.1) and hold +2.4 ps at ``vis_valid`` (+2.6 ps at
+``u_dump.push_last_q`` in release 1.1). Take release 1.2's views for the top. 87 cells at the west block's
+south edge and lane 0's channel floor lie up to 27.6 um from the nearest spare group, over the 25 um of
+the plan, so a fix there takes its spares from a little further away.

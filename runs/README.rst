@@ -189,3 +189,12 @@ something is in this folder.
      - as 07b and 10a
      - as 07b and 10a
      - r10_eco_route_check.rst
+   * - 11a
+     - release 1.2: 36 spare groups on run 10a's database, tie nets routed, own checks, ``signoff run --record``; SIGNOFF PASS lirone_pri_spares, spare coverage open
+     - +4.0
+     - 0
+     - +2.4
+     - 0
+     - 0 router markers, 24 of the check in session 1 (10 held nets freed), 0 in session 2; sign-off drc and routing clean
+     - 49,828 cells, 468 added, 46 nets rerouted, 62.43 %
+     - r11_spares.rst

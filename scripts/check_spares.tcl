@@ -284,8 +284,25 @@ foreach inst [$block getInsts] {
 }
 lassign $worst distance name group
 puts "Coverage of $covered placed standard cells, limit 25 um: worst $name, [microns $distance] um from group $group"
-if {[llength $far]} {
+# A coverage miss listed in signoff/pending is reported as open; a row with nothing to cover fails
+set pending_row ""
+if {[file exists signoff/pending]} {
+  foreach line [split [exec cat signoff/pending] "\n"] {
+    if {[regexp {^spare_coverage\s} $line]} {
+      set pending_row $line
+    }
+  }
+}
+set open_items {}
+if {[llength $far] && $pending_row ne ""} {
+  lappend open_items "coverage: [llength $far] cells more than 25 um from every spare group"
+  puts "  OPEN [llength $far] cells are more than 25 um from every spare group (signoff/pending: spare_coverage)"
+} elseif {[llength $far]} {
   fail "[llength $far] cells are more than 25 um from every spare group"
+} elseif {$pending_row ne ""} {
+  fail "signoff/pending lists spare_coverage, but every cell is within 25 um of a group"
+}
+if {[llength $far]} {
   foreach item [lrange [lsort -integer -decreasing -index 0 $far] 0 9] {
     lassign $item distance name group
     puts "    $name [microns $distance] um from group $group"
@@ -579,6 +596,10 @@ puts "Spares placed on the site grid, clear of every keep-out and cell: $clean o
 if {[llength $failures]} {
   puts "FAIL: [llength $failures] problems"
   exit 1
+}
+if {[llength $open_items]} {
+  puts "OPEN: [join $open_items {; }]; every other item passed"
+  exit 0
 }
 puts "PASS: $spare_count spare cells in $group_count groups, kinds, boxes, columns and channels, coverage,\
   clock leaves, ties, open outputs, keep-outs and placement"

@@ -21,7 +21,7 @@ spare-views: $(SPARE_FINAL)/$(DESIGN)_slow.lib
 $(SPARE_ROOT)/.links: $(ROOT)/spares/spares.mk $(ECO_SRC)/.patched
 	mkdir -p $(SPARE_ROOT)/build/flow $(SPARE_STAGE) $(SPARE_FINAL) $(SPARE_LOGS) $(SPARE)/reports $(SPARE)/handoff \
 	  $(SPARE)/handoff_work
-	cd $(SPARE_ROOT) && for dir in flow constraints scripts tests eco spares Makefile; do ln -sfn $(ROOT)/$$dir $$dir; done
+	cd $(SPARE_ROOT) && for dir in flow constraints scripts tests eco spares signoff Makefile; do ln -sfn $(ROOT)/$$dir $$dir; done
 	cd $(SPARE_ROOT) && ln -sfn ../../eco/src/rtl rtl && ln -sfn ../../eco/src/tb tb
 	cd $(SPARE_ROOT)/build && ln -sfn ../../handoff handoff
 	cd $(SPARE_ROOT)/build/flow && ln -sfn ../../../stages stages && ln -sfn ../../../final final && \
@@ -98,7 +98,7 @@ $(SPARE_STAGE)/6_1_eco.odb: $(SPARE_HASH)/fill
 $(SPARE_HASH)/finish: $(SPARE_STAGE)/6_1_eco.odb $(ROOT)/flow/finish.tcl $(REPORT) $(COMMON) $(SDC) FORCE
 	$(call update_hash)
 
-$(SPARE_FINAL)/$(DESIGN).odb: $(SPARE_HASH)/finish $(SPARE_ROOT)/.links
+$(SPARE_FINAL)/$(DESIGN).odb: $(SPARE_HASH)/finish | $(SPARE_ROOT)/.links
 	@rm -f $@
 	cd $(SPARE_ROOT) && openroad -no_init -exit flow/finish.tcl 2>&1 | tee $(SPARE_LOGS)/finish.log
 	@test -f $@
@@ -171,3 +171,12 @@ spare-drc-windows:
 # The window count on small good and broken draws
 drc-windows-test:
 	tests/drc_windows/run.sh
+
+# Picture of the spare groups for the README: release 1.1's cells, the spares and their tie wiring
+.PHONY: spare-image
+spare-image: $(SPARE_FINAL)/$(DESIGN).odb
+	mkdir -p build/image
+	cd $(ROOT) && ECO_IMAGE_START=$(SPARE_START) ECO_IMAGE_FINAL=$(SPARE_FINAL)/$(DESIGN).odb \
+	  ECO_IMAGE_NETS="$(SPARE)/route/eco_route_nets.txt" ECO_IMAGE_OUT=build/image/spare_shapes.txt \
+	  openroad -no_init -exit scripts/eco_image.tcl
+	klayout -zz -r scripts/eco_image.py -rd shapes=build/image/spare_shapes.txt -rd image=doc/spare_layout.png

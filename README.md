@@ -64,6 +64,12 @@ and ended `SIGNOFF PASS lirone_pri_eco: 30 passed`, with figures equal to run 10
 The clone was fast-forwarded from `ef03ebd` to `18f0101` during the run, by commits that change no stage
 input (`runs/r10_eco_route_check.rst`).
 
+**Release 1.2: SIGNOFF PASS, with one own target open** (run 11a): 36 spare groups on run 10a's database,
+with the stage scripts of `d54b60a`, ended `SIGNOFF PASS lirone_pri_spares: 30 passed`
+(`runs/r11_spares.rst`), and the own checks pass on its database except the spare check's coverage, which
+`signoff/pending` lists (`spare_coverage`). `make release` from a clean checkout was not run for release 1.2.
+See Release 1.2 below.
+
 ## Release 1.0
 
 Release 1.0 hands `lirone_pri` to chip integration. Its design is commit `28391a0`, whose clean
@@ -205,13 +211,65 @@ Open for release 1.1:
   one corner a session, reads +4.2 ps there.
 - Mutant 22 survives as in release 1.0.
 
+## Release 1.2
+
+Release 1.2 adds spare cells for metal-only changes after tape-out, as a placement-only ECO on release 1.1's
+final database, and changes nothing else (lirone-PRI specification, Release 1.2). Release 1.0's and 1.1's
+RTL, bench, constraints, flow and ECO scripts are unchanged, and the function is release 1.1's.
+
+![The spare groups](doc/spare_layout.png)
+
+The picture shows run 11a's final database, drawn by `make spare-image`: release 1.1's cells in grey, the
+spare cells in red (the tie cells are not drawn) and the wiring of the 46 routed nets.
+
+- Figures come from run 11a (`runs/r11_spares.rst`): the spare stages of `d54b60a` on run 10a's database, then
+  `make spare-handoff-commit spare-checks` and `signoff run signoff/lirone_pri_spares.toml --record`.
+- 36 groups of 13 LVT cells: 72 `SDFHx1`, 72 `NAND2x1`, 72 `NOR2x1`, 72 `INVx1`, 36 each of `AOI22x1`,
+  `OAI22x1`, `XOR2x1`, `BUFx2` and `TIELOx1`, named `spare_gNN_KIND_K`. Groups 01 to 12 are in the west block
+  and six in each lane column, one of them in the slice channel above the bit-slice rows. Every input is on
+  its group's tie net and every output is open.
+- `make spare-signoff` runs the stages (`spares/`), the hand-off, the own checks and the sign-off run.
+  `spares/place.tcl` places each group where no held M1 or M2 wiring lies within spacing of its cells'
+  shapes, away from the thin paths' nets. Release 1.1's routing stage routes the 36 tie nets with every
+  other net held. It freed 10 held nets, whose M2 wire ends stood within the end-of-line keep-out of six
+  spare flip-flops, and routed 46 nets in two sessions with no marker left. Every other held net kept its
+  wiring.
+- Frozen against release 1.1: 468 cells added (goal at most 936), 0 moved, removed or resized, 46 of the
+  block's 50,189 nets rerouted (goal at most 72). Utilization 62.43 % (62.02 %).
+- Slack at SS +4.0 ps setup and +15.1 ps hold, at TT +223.3 and +7.7 ps, at FF +287.0 and +2.4 ps, TNS 0
+  (release 1.1: +4.0, +15.2; +223.4, +7.9; +288.7, +2.6). Register-file leads 46.1 to 57.8 ps at FF, longest
+  bank net 12.35 um, IR drop 1.22 %, power 104.81 mW at TT, SLVT share 8.85 %.
+- `scripts/check_spares.tcl` reports the spares by kind, each group's box and region, the coverage, each
+  group's distance to the nearest ungated `clk` and `hclk` leaf, the ties, the open outputs and the
+  keep-outs. The floorplan and scan check leaves out exactly the 72 tied spare flip-flops. Both are release
+  faults of `signoff/lirone_pri_spares.toml`, with a bad tie and a spare flip-flop on a function net.
+- The hand-off of release 1.2 is in `handoff/release-1.2/`: the LEF, Liberty per corner, SDC per mode, pin
+  order and the spare list `lirone_pri_spares.txt` (name, cell, group, x, y), which `scripts/spare_list.tcl`
+  writes from the final database. The GDS, netlist and SPEF are in `build/spares/handoff/` after
+  `make spare-handoff`.
+- DRC: `make spare-drc-draws` runs DRC-only draws with other seeds, and `make spare-drc-windows` counts the
+  windows that the sign-off run and the draws read (`scripts/drc_windows.py`).
+
+Open for release 1.2:
+
+- Coverage: 87 cells lie more than 25 um from every group, at worst `output4136` at 27.59 um, at the west
+  block's south edge and lane 0's channel floor. No group box meets the held-wiring rule within 24 um of
+  them, and three placements missed (`signoff/pending`, `runs/r11_spares.rst`).
+- Setup at FF in `func` is 1.75 ps below release 1.1's, over the 1 ps budget, because the SDC's reference
+  register for the port budgets moved with a 0.008 ps shift of the mean `clk` arrival. The same shift takes
+  `vis_valid` to +2.4 ps of hold at FF.
+- Four west-block groups and lane 1's channel group stand within the thin paths' clock-net clearance, and
+  one within their data-net clearance, since no other box fitted there.
+- `make release` for all three releases from one clean checkout, and the `--release` run on its database,
+  were not run.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests and regenerates the golden
 vectors, the sign-off command's lock, design, bench, mutants and coverage checks on release 1.0's RTL and,
 beside them, lock, design, bench and mutants on release 1.1's patched copy, then the test of the ECO
-route's marker reader on good and broken reports (`make eco-markers-test`), the four-state reset run,
-synthesis through placement, the early sign-off of the placed database, and the floorplan and scan check.
+route's marker reader on good and broken reports (`make eco-markers-test`), the test of the DRC window count
+(`make drc-windows-test`), the four-state reset run, synthesis through placement, the early sign-off of the placed database, and the floorplan and scan check.
 On a clean checkout of `3c3c96e` with an empty HOME it passed in 24 min 33 s, most of it placement and the
 mutants (`fec9398` took 24 min 1 s).
 
@@ -229,14 +287,20 @@ mutants (`fec9398` took 24 min 1 s).
 | `make eco-signoff` | release 1.1: the ECO stages on release 1.0's final database, its views, own checks and sign-off |
 | `make eco-handoff-commit` | release 1.1's hand-off views, with the text views copied into `handoff/release-1.1/` |
 | `make eco-image` | the picture of the ECO's area, `doc/eco_layout.png` |
-| `make release` | `make signoff`, then `make eco-signoff` |
+| `make spare-signoff` | release 1.2: the spare stages on release 1.1's final database, its views, own checks and sign-off |
+| `make spare-handoff-commit` | release 1.2's hand-off views and spare list, copied into `handoff/release-1.2/` |
+| `make spare-drc-draws` | DRC-only draws with the seeds of `SPARE_DRC_SEEDS`, each in its own folder |
+| `make spare-drc-windows` | the DRC windows that release 1.2's sign-off run and draws read, counted |
+| `make spare-image` | the picture of the spare groups, `doc/spare_layout.png` |
+| `make drc-windows-test` | the window count on small good and broken draws (part of `make ci`) |
+| `make release` | `make signoff`, `make eco-signoff` and `make spare-signoff`; with `-j 3` each release's stages run beside the last one's sign-off |
 
 Each stage saves a database under `build/flow/stages/` and reruns only when the content of its inputs changes.
 `build/` is never committed.
 
 The tools the project needs are the machine's sign-off command `signoff` (only SIGNOFF PASS is signed off),
 OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog,
-KLayout, Tcl's shell `tclsh` (which `.ci/run` installs where it is missing) and Python 3 with its standard
+KLayout with its Python module, Tcl's shell `tclsh` (which `.ci/run` installs where it is missing) and Python 3 with its standard
 library.
 
 ## Contents
@@ -246,12 +310,13 @@ library.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking testbench and the SRAM models |
 | `model/` | the bit-exact reference model and the golden-vector generator |
-| `tests/` | golden vectors, the four-state reset run, the scan shift simulation, the test of the ECO route's marker reader |
+| `tests/` | golden vectors, the four-state reset run, the scan shift simulation, the tests of the ECO route's marker reader and of the DRC window count |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | synthesis settings and the OpenROAD Tcl of every stage, the pin order |
-| `scripts/` | own layout checks (slices, floorplan, clocks, Vt mix), the worst-path report and the layout pictures |
+| `scripts/` | own layout checks (slices, floorplan, clocks, Vt mix, spares), the spare list, the DRC window count, the worst-path report and the layout pictures |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, design review, integration notes |
-| `handoff/` | the committed text views for chip integration, written by `make handoff-commit`, and release 1.1's in `handoff/release-1.1/` |
+| `handoff/` | the committed text views for chip integration, written by `make handoff-commit`, release 1.1's in `handoff/release-1.1/` and release 1.2's with the spare list in `handoff/release-1.2/` |
 | `eco/` | release 1.1: the RTL, bench and design patches, the ECO's stage scripts, the rectification of the read value and the nets that routing frees up front |
+| `spares/` | release 1.2: the spare stages and their make rules |
 | `runs/` | the run table, the records of runs that decided something, and `signoff.csv` written by `signoff run --record` |
