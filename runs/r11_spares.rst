@@ -185,6 +185,11 @@ Checks and sign-off
   nets rerouted (goal at most 72); its notes say that ``except`` allowed 72 changes of the clock tree (the
   tied flip-flops' clock pins) and 468 of the netlist. Utilization rose from 62.02 to 62.43 %, wire from
   241,007 to 241,392 um, power stays at 104.81 mW at TT (leakage 1.268 mW) and IR drop at 1.22 %.
+- ``signoff run signoff/lirone_pri_spares.toml --release`` on the same database, in the working checkout that
+  became ``46fe169`` (only the README, the integration notes and the run records changed while it ran):
+  ``SIGNOFF PASS lirone_pri_spares: 32 passed``, with the record (18 of 18 figures), the committed views of
+  ``handoff/release-1.2/`` (8 of 8) and the eight planted faults, among them ``spares_bad_tie`` and
+  ``spares_floorplan_spare_flop``. The command does not judge the project's own ``spare_coverage`` row.
 
 Stage times
 -----------

@@ -65,10 +65,13 @@ The clone was fast-forwarded from `ef03ebd` to `18f0101` during the run, by comm
 input (`runs/r10_eco_route_check.rst`).
 
 **Release 1.2: SIGNOFF PASS, with one own target open** (run 11a): 36 spare groups on run 10a's database,
-with the stage scripts of `d54b60a`, ended `SIGNOFF PASS lirone_pri_spares: 30 passed`
-(`runs/r11_spares.rst`), and the own checks pass on its database except the spare check's coverage, which
-`signoff/pending` lists (`spare_coverage`). `make release` from a clean checkout was not run for release 1.2.
-See Release 1.2 below.
+with the stage scripts of `d54b60a`, ended `SIGNOFF PASS lirone_pri_spares: 30 passed`, and the release run
+on that database (`signoff run signoff/lirone_pri_spares.toml --release` in the working checkout that became `46fe169`, in
+which only the README, the integration notes and the run records changed while it ran) ended `SIGNOFF PASS
+lirone_pri_spares: 32 passed`, with the record and the eight planted faults (`runs/r11_spares.rst`). The own
+checks pass on its database except the spare check's coverage, which `signoff/pending` lists
+(`spare_coverage`) and which the sign-off command does not judge. `make release` from a clean checkout was
+not run for release 1.2. See Release 1.2 below.
 
 ## Release 1.0
 
@@ -260,8 +263,8 @@ Open for release 1.2:
   `vis_valid` to +2.4 ps of hold at FF.
 - Four west-block groups and lane 1's channel group stand within the thin paths' clock-net clearance, and
   one within their data-net clearance, since no other box fitted there.
-- `make release` for all three releases from one clean checkout, and the `--release` run on its database,
-  were not run.
+- `make release` for all three releases from one clean checkout, with the `--release` run on its database,
+  was not run. The release run above used run 11a's database, built in the working checkout.
 
 ## Building and testing
 
@@ -270,8 +273,8 @@ vectors, the sign-off command's lock, design, bench, mutants and coverage checks
 beside them, lock, design, bench and mutants on release 1.1's patched copy, then the test of the ECO
 route's marker reader on good and broken reports (`make eco-markers-test`), the test of the DRC window count
 (`make drc-windows-test`), the four-state reset run, synthesis through placement, the early sign-off of the placed database, and the floorplan and scan check.
-On a clean checkout of `3c3c96e` with an empty HOME it passed in 24 min 33 s, most of it placement and the
-mutants (`fec9398` took 24 min 1 s).
+On a clean checkout of `46fe169` with an empty HOME it passed in 16 min 17 s, beside DRC and sign-off runs,
+most of it placement and the mutants (`3c3c96e` took 24 min 33 s).
 
 | Command | What it does |
 |---|---|
