@@ -500,4 +500,6 @@ SS and TT. At FF the port budgets' reference register moved, so the inputs' exte
 setup is +287.0 ps (+288.7 in release 1.1) and hold +2.4 ps at ``vis_valid`` (+2.6 ps at
 ``u_dump.push_last_q`` in release 1.1). Take release 1.2's views for the top. 87 cells at the west block's
 south edge and lane 0's channel floor lie up to 27.6 um from the nearest spare group, over the 25 um of
-the plan, so a fix there takes its spares from a little further away.
+the plan, so a fix there takes its spares from a little further away. DRC was judged on 167 of the 174
+windows of 10 um in the release run and 54 more draws; the seven others lie mostly over macros, and no
+spare cell lies in them.

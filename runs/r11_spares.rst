@@ -191,6 +191,24 @@ Checks and sign-off
   ``handoff/release-1.2/`` (8 of 8) and the eight planted faults, among them ``spares_bad_tie`` and
   ``spares_floorplan_spare_flop``. The command does not judge the project's own ``spare_coverage`` row.
 
+The drawn DRC windows
+---------------------
+
+The sign-off run judged DRC on its 36 windows of 10 um, the same 36 as release 1.1's. 54 DRC-only draws on
+run 11a's GDS, ``signoff run signoff/lirone_pri_spares.toml --only drc --seed N`` for N from 1 to 54, each
+with its own ``--out``, passed with no judged marker. ``make spare-drc-windows`` (``scripts/drc_windows.py``)
+counts 167 of the 174 windows read by the sign-off run and the 54 draws::
+
+    union of 55 draws: 167 of 174 windows
+    unread windows: 7
+
+The seven unread windows are (3,0) and (3,1) over the model table, (4,0) and (4,1) over bank B of lane 0,
+(7,2) over bank A of lane 0, (10,1) over bank B of lane 1, and (28,0) at the south-east corner of the die.
+No spare cell lies in them. Windows mostly over a macro came up seldom in the draws. Seeds 1 and 2 read
+the GDS that the first finish run streamed; the finish ran again from the same database before seed 3,
+since the spares' root was linked again. LVS and the routing check read the
+whole block.
+
 Stage times
 -----------
 

@@ -251,7 +251,8 @@ spare cells in red (the tie cells are not drawn) and the wiring of the 46 routed
   writes from the final database. The GDS, netlist and SPEF are in `build/spares/handoff/` after
   `make spare-handoff`.
 - DRC: `make spare-drc-draws` runs DRC-only draws with other seeds, and `make spare-drc-windows` counts the
-  windows that the sign-off run and the draws read (`scripts/drc_windows.py`).
+  windows that the sign-off run and the draws read (`scripts/drc_windows.py`). The sign-off run and 54
+  draws passed with no judged marker and read 167 of the 174 windows.
 
 Open for release 1.2:
 
@@ -263,6 +264,9 @@ Open for release 1.2:
   `vis_valid` to +2.4 ps of hold at FF.
 - Four west-block groups and lane 1's channel group stand within the thin paths' clock-net clearance, and
   one within their data-net clearance, since no other box fitted there.
+- DRC: seven windows were read by none of the 55 draws, six of them mostly over the model table and the
+  banks of lanes 0 and 1, one at the die's south-east corner (listed in `runs/r11_spares.rst`). No spare
+  cell lies in them.
 - `make release` for all three releases from one clean checkout, with the `--release` run on its database,
   was not run. The release run above used run 11a's database, built in the working checkout.
 
