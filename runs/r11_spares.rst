@@ -121,9 +121,24 @@ its capture clock is unchanged to 0.1 ps. The input delay is taken from the cloc
 nearest the mean ``clk`` arrival, which moved by 0.008 ps, so the SDC's reference register changed from
 ``u_distributor.errors_last_q[15]`` (258.7 ps) to ``u_lane[3].u_lane.u_accumulate.acc_i_q[6]`` (260.5 ps) and
 the external delay of every input grew by 1.8 ps. The same shift makes ``vis_valid`` to
-``u_distributor.in_valid_q`` the worst hold path at FF (+2.42 ps, +4.2 in release 1.1). Moving a group
-would not undo it, and the miss of the 1 ps budget at FF setup, with 287 ps to spare, is listed as open.
-The thinnest release 1.1 endpoint, ``u_dump.push_last_q``, stays at +2.6 ps.
+``u_distributor.in_valid_q`` the worst hold path at FF (+2.42 ps, +4.2 in release 1.1). The miss of the 1 ps
+budget at FF setup, with 287 ps to spare, is listed as open.
+
+``scripts/clock_arrivals.tcl`` (one corner a session, on both final databases and their SPEF files) and
+``scripts/arrival_shift.py`` show where the mean moved. At FF, 1,244 of the 6,101 registers' ``clk`` arrivals
+rose by more than 0.01 ps and none by more than 0.1 ps; the largest rises are at ``u_dump.g_store[5].word_q``
+(up to +0.095 ps), lane 1's ``data_e0_q`` and ``data_e1_n_q`` (+0.08 ps), and the other dump stores and
+``u_model.wdata_q``. Before the spares, the register nearest the mean was ``errors_last_q[15]``, 0.0007 ps
+below it, with ``u_lane[0].u_lane.u_rotator.i_sin_low_q[12]`` 0.0009 ps above: the pick was a near tie that
+any change in the clock nets' load could turn. At SS the pick also turned (``u_lane[0].u_lane.running_q[13]``
+to ``u_lane[0].u_lane.u_accumulate.acc_q_q[26]``), with no effect on the worst slack there. The ``*D_NET``
+totals of the two FF SPEF files give the largest rises on clock nets that cross spare groups: 0.12 fF on
+``clknet_3_4_0_clk_flop_2_out`` (lane 1's ``data_e0_q`` leaf, whose routing in the final DEF crosses group 20)
+and 0.07 fF on the leaf of ``u_dump.g_store[5]`` (crossing group 04). The clock nets themselves were held, so
+the rise is read as coupling to the new cells' pins and tie wiring below them. A placement that keeps every
+group out from under ``clk`` wiring might remove it; that rule was not tried, and it would cut the places left
+by the held-wiring rule further, so coverage would likely worsen. The thinnest release 1.1 endpoint, ``u_dump.push_last_q``,
+stays at +2.6 ps.
 
 Worst ten endpoints, from ``scripts/worst_paths.tcl`` on both databases (one corner a session), in ps:
 
