@@ -56,7 +56,8 @@ $(ECO_RESULTS)/1_synth.v: $(ECO_HASH)/synth
 # The ECO's stages run in a root of their own, whose build/flow folders are the ECO's, so
 # that release 1.0's finish, hand-off and check scripts serve it unchanged. The links within
 # build/ are relative, so that a copy of the project writes only inside the copy. The scripts
-# are read from the checkout, since build/ may be a link to a folder elsewhere.
+# are read from the checkout, since build/ may be a link to a folder elsewhere. Every make file
+# that the Makefile includes is linked, release 1.2's too, or the sub-make there can't start.
 ECO_ROOT := $(ECO)/root
 ECO_START := $(FINAL)/$(DESIGN).odb
 
@@ -71,7 +72,7 @@ eco-views: $(ECO_FINAL)/$(DESIGN)_slow.lib
 
 $(ECO_ROOT)/.links: $(ROOT)/eco/eco.mk
 	mkdir -p $(ECO_ROOT)/build/flow $(ECO_STAGE) $(ECO_FINAL) $(ECO_LOGS) $(ECO)/reports $(ECO)/handoff $(ECO)/handoff_work
-	cd $(ECO_ROOT) && for dir in flow constraints scripts tests eco Makefile; do ln -sfn $(ROOT)/$$dir $$dir; done
+	cd $(ECO_ROOT) && for dir in flow constraints scripts tests eco spares Makefile; do ln -sfn $(ROOT)/$$dir $$dir; done
 	cd $(ECO_ROOT) && ln -sfn ../src/rtl rtl && ln -sfn ../src/tb tb
 	cd $(ECO_ROOT)/build && ln -sfn ../../handoff handoff
 	cd $(ECO_ROOT)/build/flow && ln -sfn ../../../stages stages && ln -sfn ../../../final final && \
