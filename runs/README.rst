@@ -198,3 +198,21 @@ something is in this folder.
      - 0 router markers, 24 of the check in session 1 (10 held nets freed), 0 in session 2; sign-off drc and routing clean
      - 49,828 cells, 468 added, 46 nets rerouted, 62.43 %
      - r11_spares.rst
+   * - 12a
+     - clean ``make release`` (clone of f39f9f6); release 1.0 SIGNOFF PASS, then stopped at release 1.1's hand-off (``spares/`` not linked in its root)
+     - +4.0
+     - 0
+     - +3.6
+     - 0
+     - as 07b
+     - as 07b
+     - r12_release.rst
+   * - 12b
+     - clean ``make release`` (clone of 381da5b), 3 h 21 min; SIGNOFF PASS for all three releases, and for release 1.2's ``--release`` run
+     - +4.0
+     - 0
+     - +2.4
+     - 0
+     - as 07b, 10a and 11a (final DEF files equal)
+     - as 07b, 10a and 11a
+     - r12_release.rst

@@ -219,7 +219,16 @@ counts 167 of the 174 windows read by the sign-off run and the 54 draws::
 
 The seven unread windows are (3,0) and (3,1) over the model table, (4,0) and (4,1) over bank B of lane 0,
 (7,2) over bank A of lane 0, (10,1) over bank B of lane 1, and (28,0) at the south-east corner of the die.
-No spare cell lies in them. Windows mostly over a macro came up seldom in the draws. Seeds 1 and 2 read
+No spare cell lies in them. Windows mostly over a macro came up seldom in the draws.
+
+93 more draws, seeds 55 to 147, ran the same way on the same GDS (``build/signoff/spares_drc_seedN``, three at a
+time) and passed with no judged marker. Counted by ``scripts/drc_windows.py`` over all of them::
+
+    union of 148 draws: 173 of 174 windows
+      unread (4,0) x 39.848..49.810 y 0.000..9.630 um
+    unread windows: 1
+
+Window (4,0) lies over bank B of lane 0 and holds no spare cell. Seeds 1 and 2 read
 the GDS that the first finish run streamed; the finish ran again from the same database before seed 3,
 since the spares' root was linked again. LVS and the routing check read the
 whole block.

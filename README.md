@@ -64,14 +64,21 @@ and ended `SIGNOFF PASS lirone_pri_eco: 30 passed`, with figures equal to run 10
 The clone was fast-forwarded from `ef03ebd` to `18f0101` during the run, by commits that change no stage
 input (`runs/r10_eco_route_check.rst`).
 
-**Release 1.2: SIGNOFF PASS, with one own target open** (run 11a): 36 spare groups on run 10a's database,
-with the stage scripts of `d54b60a`, ended `SIGNOFF PASS lirone_pri_spares: 30 passed`, and the release run
-on that database (`signoff run signoff/lirone_pri_spares.toml --release` in the working checkout that became `46fe169`, in
-which only the README, the integration notes and the run records changed while it ran) ended `SIGNOFF PASS
-lirone_pri_spares: 32 passed`, with the record and the eight planted faults (`runs/r11_spares.rst`). The own
-checks pass on its database except the spare check's coverage, which `signoff/pending` lists
-(`spare_coverage`) and which the sign-off command does not judge. `make release` from a clean checkout was
-not run for release 1.2. See Release 1.2 below.
+**Release 1.2: SIGNOFF PASS, with own targets open** (runs 11a and 12b): 36 spare groups on run 10a's
+database, with the stage scripts of `d54b60a`, ended `SIGNOFF PASS lirone_pri_spares: 30 passed` in run 11a
+(`runs/r11_spares.rst`). The own checks pass on its database except the spare check's coverage, which
+`signoff/pending` lists (`spare_coverage`) and which the sign-off command does not judge; setup at FF is
+1.75 ps below release 1.1's, outside the 1 ps budget. See Release 1.2 below.
+
+**All three releases from a clean checkout** (run 12b, `runs/r12_release.rst`): `make -j 3 release` in a
+clean clone of `381da5b` beside the locked limits, with an empty `build/` and an empty HOME, rebuilt release
+1.0 (`SIGNOFF PASS lirone_pri: 30 passed`), applied release 1.1 (`SIGNOFF PASS lirone_pri_eco: 31 passed`)
+and release 1.2 (`SIGNOFF PASS lirone_pri_spares: 31 passed`) in 3 hours 21 minutes, with `lock` judged and
+passing in each. `signoff run signoff/lirone_pri_spares.toml --release` on its database ended `SIGNOFF PASS
+lirone_pri_spares: 32 passed`, with the record, the committed views and the eight planted faults. The own
+checks pass on all three databases, but for release 1.2's coverage. The final DEF files equal those of runs
+07b, 10a and 11a byte for byte, so those runs' figures hold. The first attempt, run 12a from `f39f9f6`,
+stopped at release 1.1's hand-off, whose root did not link `spares/`; `381da5b` links it.
 
 ## Release 1.0
 
@@ -218,7 +225,9 @@ Open for release 1.1:
 
 Release 1.2 adds spare cells for metal-only changes after tape-out, as a placement-only ECO on release 1.1's
 final database, and changes nothing else (lirone-PRI specification, Release 1.2). Release 1.0's and 1.1's
-RTL, bench, constraints, flow and ECO scripts are unchanged, and the function is release 1.1's.
+RTL, bench, constraints, flow and ECO stage scripts are unchanged, and the function is release 1.1's. `381da5b`
+adds `spares/` to the links of release 1.1's own root in `eco/eco.mk`, so that its hand-off sub-make can read
+the Makefile; no stage input changed.
 
 ![The spare groups](doc/spare_layout.png)
 
@@ -226,7 +235,10 @@ The picture shows run 11a's final database, drawn by `make spare-image`: release
 spare cells in red (the tie cells are not drawn) and the wiring of the 46 routed nets.
 
 - Figures come from run 11a (`runs/r11_spares.rst`): the spare stages of `d54b60a` on run 10a's database, then
-  `make spare-handoff-commit spare-checks` and `signoff run signoff/lirone_pri_spares.toml --record`.
+  `make spare-handoff-commit spare-checks` and `signoff run signoff/lirone_pri_spares.toml --record`. Run 12b
+  (`runs/r12_release.rst`), the clean `make release` of `381da5b`, rebuilt the same final DEF byte for byte and
+  signed off all three releases; its `--release` run of release 1.2 ended `SIGNOFF PASS lirone_pri_spares: 32
+  passed`.
 - 36 groups of 13 LVT cells: 72 `SDFHx1`, 72 `NAND2x1`, 72 `NOR2x1`, 72 `INVx1`, 36 each of `AOI22x1`,
   `OAI22x1`, `XOR2x1`, `BUFx2` and `TIELOx1`, named `spare_gNN_KIND_K`. Groups 01 to 12 are in the west block
   and six in each lane column, one of them in the slice channel above the bit-slice rows. Every input is on
@@ -251,8 +263,8 @@ spare cells in red (the tie cells are not drawn) and the wiring of the 46 routed
   writes from the final database. The GDS, netlist and SPEF are in `build/spares/handoff/` after
   `make spare-handoff`.
 - DRC: `make spare-drc-draws` runs DRC-only draws with other seeds, and `make spare-drc-windows` counts the
-  windows that the sign-off run and the draws read (`scripts/drc_windows.py`). The sign-off run and 54
-  draws passed with no judged marker and read 167 of the 174 windows.
+  windows that the sign-off run and the draws read (`scripts/drc_windows.py`). The sign-off run and 147
+  draws (seeds 1 to 147) passed with no judged marker and read 173 of the 174 windows.
 
 Open for release 1.2:
 
@@ -261,14 +273,14 @@ Open for release 1.2:
   them, and three placements missed (`signoff/pending`, `runs/r11_spares.rst`).
 - Setup at FF in `func` is 1.75 ps below release 1.1's, over the 1 ps budget, because the SDC's reference
   register for the port budgets moved with a 0.008 ps shift of the mean `clk` arrival. The same shift takes
-  `vis_valid` to +2.4 ps of hold at FF.
+  `vis_valid` to +2.4 ps of hold at FF. The pick was a near tie (0.0007 against 0.0009 ps from the mean), and
+  the mean rose with the coupling of clock nets that cross spare groups, such as 0.12 fF on a lane 1 leaf
+  over group 20 (`scripts/clock_arrivals.tcl`, `scripts/arrival_shift.py`, `runs/r11_spares.rst`). One
+  placement was measured; a rule that keeps groups out from under clock wiring was not tried.
 - Four west-block groups and lane 1's channel group stand within the thin paths' clock-net clearance, and
   one within their data-net clearance, since no other box fitted there.
-- DRC: seven windows were read by none of the 55 draws, six of them mostly over the model table and the
-  banks of lanes 0 and 1, one at the die's south-east corner (listed in `runs/r11_spares.rst`). No spare
-  cell lies in them.
-- `make release` for all three releases from one clean checkout, with the `--release` run on its database,
-  was not run. The release run above used run 11a's database, built in the working checkout.
+- DRC: window (4,0), x 39.8 to 49.8 um and y 0 to 9.6 um over lane 0's bank B, was read by none of the
+  148 draws (`runs/r11_spares.rst`). No spare cell lies in it.
 
 ## Building and testing
 
