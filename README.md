@@ -289,8 +289,8 @@ vectors, the sign-off command's lock, design, bench, mutants and coverage checks
 beside them, lock, design, bench and mutants on release 1.1's patched copy, then the test of the ECO
 route's marker reader on good and broken reports (`make eco-markers-test`), the test of the DRC window count
 (`make drc-windows-test`), the four-state reset run, synthesis through placement, the early sign-off of the placed database, and the floorplan and scan check.
-On a clean checkout of `46fe169` with an empty HOME it passed in 16 min 17 s, beside DRC and sign-off runs,
-most of it placement and the mutants (`3c3c96e` took 24 min 33 s).
+On a clean checkout of `1a7e4e6` with an empty HOME it passed in 19 min 14 s, beside DRC-only draws,
+most of it placement and the mutants (`46fe169` took 16 min 17 s).
 
 | Command | What it does |
 |---|---|
