@@ -10,26 +10,8 @@ set corner $::env(ARRIVALS_CORNER)
 set final_db $::env(ARRIVALS_DB)
 set spef $::env(ARRIVALS_SPEF)
 set out $::env(ARRIVALS_OUT)
-foreach file [list $final_db $spef constraints/func.sdc] {
-  if {![file exists $file]} {
-    error "missing $file"
-  }
-}
-
-set tag [dict get {slow SS typical TT fast FF} $corner]
-source $platform/liberty_suppressions.tcl
-define_corners $corner
-foreach vt {LVT SLVT} {
-  foreach file [lsort [glob $library_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] {
-    read_liberty $file
-  }
-}
-read_liberty $library_dir/fakeregfile_128x64.lib
-read_liberty $library_dir/fakeregfile_64x64.lib
-read_db $final_db
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+source scripts/one_corner.tcl
+read_one_corner $corner $final_db $spef func
 
 lassign [::clock_arrival::measure clk] name pins means
 if {![dict size $pins]} {
