@@ -501,6 +501,6 @@ setup is +287.0 ps (+288.7 in release 1.1) and hold +2.4 ps at ``vis_valid`` (+2
 ``u_dump.push_last_q`` in release 1.1). Take release 1.2's views for the top. 87 cells at the west block's
 south edge and lane 0's channel floor lie up to 27.6 um from the nearest spare group, over the 25 um of
 the plan, so a fix there takes its spares from a little further away. DRC was judged on 173 of the 174
-windows of 10 um in the release run and 147 more draws; the other, (4,0), lies over lane 0's bank B and
+windows of 10 um in the release run and 171 more draws; the other, (4,0), lies over lane 0's bank B and
 holds no spare cell. All three releases were rebuilt and signed off from a clean checkout in run 12b
 (``runs/r12_release.rst``), with the same final databases.

@@ -228,7 +228,11 @@ time) and passed with no judged marker. Counted by ``scripts/drc_windows.py`` ov
       unread (4,0) x 39.848..49.810 y 0.000..9.630 um
     unread windows: 1
 
-Window (4,0) lies over bank B of lane 0 and holds no spare cell. Seeds 1 and 2 read
+Window (4,0) lies over bank B of lane 0 and holds no spare cell. Seeds 148 to 171 followed, four at a time,
+and passed with no judged marker; each was searched for window (4,0) alone (``scripts/drc_windows.py --die
+288.9 57.78`` on the new draws), and none read it, so 173 of the 174 windows stand read by 172 draws. Each
+draw keeps about 420 MB of clipped GDS, which the count reads; draws 156 to 159 first failed on a full disk
+and were run again. Seeds 1 and 2 read
 the GDS that the first finish run streamed; the finish ran again from the same database before seed 3,
 since the spares' root was linked again. LVS and the routing check read the
 whole block.

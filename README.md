@@ -263,8 +263,8 @@ spare cells in red (the tie cells are not drawn) and the wiring of the 46 routed
   writes from the final database. The GDS, netlist and SPEF are in `build/spares/handoff/` after
   `make spare-handoff`.
 - DRC: `make spare-drc-draws` runs DRC-only draws with other seeds, and `make spare-drc-windows` counts the
-  windows that the sign-off run and the draws read (`scripts/drc_windows.py`). The sign-off run and 147
-  draws (seeds 1 to 147) passed with no judged marker and read 173 of the 174 windows.
+  windows that the sign-off run and the draws read (`scripts/drc_windows.py`). The sign-off run and 171
+  draws (seeds 1 to 171) passed with no judged marker and read 173 of the 174 windows.
 
 Open for release 1.2:
 
@@ -280,7 +280,7 @@ Open for release 1.2:
 - Four west-block groups and lane 1's channel group stand within the thin paths' clock-net clearance, and
   one within their data-net clearance, since no other box fitted there.
 - DRC: window (4,0), x 39.8 to 49.8 um and y 0 to 9.6 um over lane 0's bank B, was read by none of the
-  148 draws (`runs/r11_spares.rst`). No spare cell lies in it.
+  172 draws (`runs/r11_spares.rst`). No spare cell lies in it.
 
 ## Building and testing
 
