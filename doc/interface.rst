@@ -188,7 +188,9 @@ Ports
      - West
      - Chain outputs, 0 in the RTL
 
-Both clocks must run whenever a reset is asserted or released. Hold ``scan_en`` at 0 outside scan shift.
+Both clocks must run whenever a reset is asserted or released. Either clock may stop at other times. An AHB
+transfer then waits for ``clk``, and the 12-cycle bound holds only while both clocks run. Hold ``scan_en`` at
+0 outside scan shift.
 Outside shift each ``scan_out`` bit follows the last flip-flop of its chain and changes with the function,
 so sample ``scan_out`` only while ``scan_en`` is 1.
 
@@ -211,7 +213,8 @@ any cycle, and ``vis_bin`` and ``vis_data`` matter only on an edge that takes a 
 * during a swap stall. The edge that takes tag ``S-1``, with ``S`` the sweep length in force, in the last
   sweep of an integration while the other bank is not yet clear, makes ``vis_ready`` low from the next edge until that bank is clear. With
   ``dump_ready`` held high, ``vis_ready`` is high again no later than ``128*LANES + 16`` edges after the
-  previous swap edge.
+  previous swap edge. With any receiver, that bank is clear, and ``vis_ready`` high again, by the edge after
+  the one that transfers the previous frame's last word.
 * in reset, as given under Resets.
 
 A beat that is taken is never lost outside reset. It is integrated, or counted as a sequence error.
@@ -363,8 +366,8 @@ map is otherwise the same in both releases.
      - none
      - Word ``2b+1`` [63:32], ``{phi_acc[15:0], delta_rate[15:0]}``
 
-``b`` runs from 0 to 31. Offset 0x01C, ``SAT_COUNT`` offsets of lanes at or above ``LANES``, and
-everything from 0xA00 to 0xFFF are unmapped, and so is 0x018 in release 1.0.
+``b`` runs from 0 to 31. Offset 0x01C, ``SAT_COUNT`` offsets of lanes at or above ``LANES``, everything
+from 0x030 to 0x7FC and everything from 0xA00 to 0xFFF are unmapped, and so is 0x018 in release 1.0.
 
 ``CONTROL.ENABLE`` starts and stops integration (see Starting and stopping).
 
@@ -397,7 +400,8 @@ everything from 0xA00 to 0xFFF are unmapped, and so is 0x018 in release 1.0.
      - ``LANES``
      - The ``LANES`` parameter
 
-The reset value of ``STATUS`` is given for four lanes. It reads 0x400 once the bank clear is over.
+The reset value of ``STATUS`` is given for four lanes. It reads 0x400 once the bank clear is over. For a swap
+beat, ``BANK`` and ``DUMP_BUSY`` change on the edge after the one that takes the beat.
 
 A write to ``SWEEP_BEATS`` stores ``ahb_hwdata[7:0]`` with bits 1:0 cleared and the result limited to the
 range 8 to 128. For example, 0 and 5 store 8, 130 stores 128, and 0x7E stores 124. A write to
@@ -491,7 +495,8 @@ leaves the baselines stepped unequally. Reload the model before restarting if th
    * - ``ENABLE`` written with the value it already has
      - Nothing happens.
    * - ``ENABLE`` set while ``INIT_CLEAR`` is 1
-     - The shadows load at once. ``vis_ready`` rises after the clear ends and baseline 0 has been fetched.
+     - The shadows load at once. ``vis_ready`` rises after the clear ends and baseline 0 has been fetched,
+       no later than 8 ``clk`` cycles after the later of the clear's end and the write's completion.
    * - ``ENABLE`` set with no end pending and no frame being dumped
      - The shadows load, baseline 0 is fetched and ``vis_ready`` rises (see Visibility input).
    * - ``ENABLE`` cleared before any tag 0 was taken
@@ -512,8 +517,10 @@ leaves the baselines stepped unequally. Reload the model before restarting if th
      - The new integration holds that one beat. It ends once the previous frame's bank is clear and is sent
        as a frame of its own.
    * - ``ENABLE`` set again while an end is pending
-     - The shadows load. The pending end takes place first, and the new integration then starts in the bank
-       that the end made integrating. ``vis_ready`` stays low until then.
+     - The pending end takes place first, and the new integration then starts in the bank that the end made
+       integrating. The shadows load once the pending end has taken place, so a write to ``SWEEP_BEATS`` or
+       ``INTEG_SWEEPS`` before then applies to the new integration. ``vis_ready`` stays low until then and
+       rises no later than 8 ``clk`` cycles after the end.
    * - ``ENABLE`` set again while a frame is being dumped
      - The new integration starts at once, since its bank is clear. Its swap waits for the frame as a
        swap stall if needed.
@@ -521,6 +528,9 @@ leaves the baselines stepped unequally. Reload the model before restarting if th
      - Each takes effect in order. A clear followed by a set is a stop and a restart.
    * - ``rst_n``
      - ``ENABLE`` clears with no end and no frame (see Resets).
+
+A stop's end takes place within 4 ``clk`` edges after the later of the clearing write's completion and the
+other bank's clear.
 
 To stop cleanly and collect the last result, clear ``ENABLE`` and wait until ``STATUS.ACTIVE`` and
 ``STATUS.DUMP_BUSY`` are both 0. ``BEATS``, ``SEQ_ERRORS`` and the ``SAT_COUNT`` registers then belong to the last
@@ -572,8 +582,9 @@ Compute reset and the handshakes
 * Dump output. A word can still be transferred on edge ``k``. From edge ``k+1`` on, ``dump_valid`` is low, the
   FIFO is empty and the frame is abandoned without ``dump_last``.
 * AHB. A transfer whose address phase is taken 4 or more ``hclk`` cycles after ``rst_n`` falls, and before
-  ``rst_n`` rises, ends with ERROR and has no effect. A transfer in flight when the reset came ends with
-  ERROR and was carried out once or not at all. A model commit that ends so may have written both words, one
+  ``rst_n`` rises, ends with ERROR and has no effect, unless ``hrst`` is high when it is taken (see Both
+  resets). A transfer in flight when the reset came ends with OKAY if it was served before the reset acted,
+  and otherwise with ERROR, carried out once or not at all. A model commit that ends so may have written both words, one
   or neither. A transfer whose address phase is taken 4 or more ``hclk`` cycles after ``rst_n`` rises is served
   normally. In between, either may happen.
 * A model step that the reset interrupts can leave one baseline with one of its two words stepped. Reload
@@ -592,8 +603,8 @@ Fabric reset and the handshakes
 * A transfer in flight when ``hresetn`` falls is abandoned together with the master, which the same reset
   clears. While ``hresetn`` is low the fabric must drive ``ahb_htrans`` IDLE and ``ahb_hready`` high, as
   AHB-Lite requires of a master and its interconnect, so the capture is emptied on the first ``hclk`` edge
-  of the reset and the abandoned transfer is never served again. If its request had already reached
-  ``clk``, it was carried out once, and otherwise not at all.
+  of the reset and the abandoned transfer is never served again. It was carried out once or not at all, and
+  if at all, on ``clk`` within 1 ``hclk`` and 14 ``clk`` cycles of the fall of ``hresetn``.
 * After ``hrst`` falls, the slave waits until the ``clk`` side's acknowledge is low before it sends a new
   request.
 
@@ -635,7 +646,8 @@ Requests that meet
      - Never issued. An AHB access waits for an edge on which the step leaves the port free.
    * - An AHB read of a model word and a step write of that word
      - The read returns the word before or after the step, in either order, never a mixture within one
-       32-bit read.
+       32-bit read. The step's two writes land on the third and fourth ``clk`` edges after the block-0 beat
+       is taken.
    * - An AHB commit of baseline ``b`` and the held copy of ``b``
      - The held copy takes the committed words on the commit edge, in preference to a prefetch read landing
        on that edge. Later prefetches read the committed words.
