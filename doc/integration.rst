@@ -365,19 +365,23 @@ drivers, which the model would otherwise count into every arc. It carries the se
 inputs and the clock-to-output arcs of the outputs against ``clk`` or ``hclk`` at the pin, and the clock tree
 paths of the table above. There is no view of the shift mode.
 
-The register files have a typical Liberty view only, which every corner uses with a 10 % derate. No arc of the
-block's views passes through a register file: on run 06c's final database no path from an input ends at a
-register-file pin, and no path to an output starts at one (checked at SS with the functional constraints, and
-not repeated on run 07b). The register files reach the views only as loads on the ``clk`` tree, at their
-typical pin capacitance in every corner. Inside the block they set the power, the IR drop and their own clock
-lead, which are estimates.
+The register files have a typical Liberty view only, which every corner uses with a 10 % derate on their
+delays and on their setup and hold checks, so every check into a register-file pin is 55 ps for the Liberty's
+50 ps. No arc of the block's views passes through a register file: on run 06c's final database no path from an
+input ends at a register-file pin, and no path to an output starts at one (checked at SS with the functional
+constraints, and not repeated on run 07b). The register files reach the views only as loads on the ``clk``
+tree, at their typical pin capacitance in every corner. Inside the block they set the power, the IR drop and
+their own clock lead, which are estimates.
 
-The source constraints (``constraints/func.sdc``, ``constraints/shift.sdc``) count the port delays from the
-mean clock arrival at the registers through a helper of the sign-off command, which you do not have. The
-written SDCs replace each of those delays with a plain delay from the clock edge at the pin: the budget plus
-the arrival, at SS, of the register nearest the mean, early for ``-min`` and late for ``-max``. Their header
-names that register and its arrivals. The numbers hold at SS only, so time TT and FF with those corners'
-Liberty views, or write the SDCs again at that corner. The files are OpenSTA Tcl, with variables, a loop and
+The source constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``, each followed by
+``constraints/regfile_checks.sdc``, which holds the check derate of the register files. The flow that built
+the three releases read each mode's SDC alone, so that make rebuilds their layouts unchanged. Sign-off, the
+own checks and the written SDCs read both files. The source constraints count the port delays from the mean
+clock arrival at the registers through a helper of the sign-off command, which you do not have. The written
+SDCs replace each of those delays with a plain delay from the clock edge at the pin: the budget plus the
+arrival, at SS, of the register nearest the mean, early for ``-min`` and late for ``-max``. Their header names
+that register and its arrivals. The numbers hold at SS only, so time TT and FF with those corners' Liberty
+views, or write the SDCs again at that corner. The files are OpenSTA Tcl, with variables, a loop and
 ``get_ports -filter "direction == input"``.
 
 In the shift mode OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so it leaves the

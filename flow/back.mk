@@ -109,7 +109,7 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN)_%.lib
 
 # Constraints of one mode with the port budgets resolved, then read alone and timed against the source
 $(HANDOFF)/$(DESIGN)_%.sdc: $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN)_slow.spef $(ROOT)/constraints/%.sdc \
-                            $(ROOT)/flow/handoff_sdc.tcl $(COMMON)
+                            $(ROOT)/constraints/regfile_checks.sdc $(ROOT)/flow/handoff_sdc.tcl $(COMMON)
 	@mkdir -p $(@D) $(HANDOFF_WORK) $(LOGS)
 	cd $(ROOT) && HANDOFF_MODE=$* HANDOFF_SDC=$(HANDOFF_WORK)/$(@F) HANDOFF_FIGURES=$(HANDOFF_WORK)/$*_slack.txt \
 	  openroad -no_init -exit flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc_$*.log

@@ -4,7 +4,8 @@ source flow/common.tcl
 set design lirone_pri
 set final_dir [file join [file dirname $stage_dir] final]
 set mode $::env(HANDOFF_MODE)
-set source_sdc constraints/$mode.sdc
+set source_sdcs [list constraints/$mode.sdc constraints/regfile_checks.sdc]
+set source_sdc [join $source_sdcs " and "]
 set output $::env(HANDOFF_SDC)
 set figures_file $::env(HANDOFF_FIGURES)
 set tolerance_ps 0.1
@@ -96,25 +97,34 @@ if {[info exists ::env(HANDOFF_CHECK)]} {
   exit
 }
 
-# Split the source into comment lines, blank lines and whole commands
-set lines [split [string trimright [exec cat $source_sdc] \n] \n]
+# Split the sources into comment lines, blank lines and whole commands. The title of every
+# source after the first is left out.
 set items {}
-set command ""
-foreach line $lines {
-  if {$command eq "" && [regexp {^\s*$} $line]} {
+foreach file $source_sdcs {
+  set lines [split [string trimright [exec cat $file] \n] \n]
+  if {[llength $items]} {
+    if {[regexp {^\s*#} [lindex $lines 0]]} {
+      set lines [lrange $lines 1 end]
+    }
     lappend items [list blank ""]
-  } elseif {$command eq "" && [regexp {^\s*#} $line]} {
-    lappend items [list comment $line]
-  } else {
-    append command $line \n
-    if {[string index $line end] ne "\\" && [info complete $command]} {
-      lappend items [list command [string trimright $command \n]]
-      set command ""
+  }
+  set command ""
+  foreach line $lines {
+    if {$command eq "" && [regexp {^\s*$} $line]} {
+      lappend items [list blank ""]
+    } elseif {$command eq "" && [regexp {^\s*#} $line]} {
+      lappend items [list comment $line]
+    } else {
+      append command $line \n
+      if {[string index $line end] ne "\\" && [info complete $command]} {
+        lappend items [list command [string trimright $command \n]]
+        set command ""
+      }
     }
   }
-}
-if {$command ne ""} {
-  error "$source_sdc ends inside a command"
+  if {$command ne ""} {
+    error "$file ends inside a command"
+  }
 }
 
 # Record the port delay commands as they are evaluated

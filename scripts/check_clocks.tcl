@@ -8,15 +8,16 @@ set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set final_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$final_dir/$design.odb"}]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$final_dir/${design}_$corner.spef"}]
-set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$mode.sdc"}]
+set sdc_files [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$mode.sdc constraints/regfile_checks.sdc"}]
 set lead_limit 35.0
 set port_share 0.05
-foreach file [list $final_db $spef $sdc] {
+set regfile_check_ps 55.0
+foreach file [list $final_db $spef {*}$sdc_files] {
   if {![file exists $file]} {
     error "missing $file"
   }
 }
-puts "Mode $mode, corner $corner: $final_db with $spef and $sdc"
+puts "Mode $mode, corner $corner: $final_db with $spef and [join $sdc_files " and "]"
 
 # Load one corner, as sign-off does
 set tag [dict get {slow SS fast FF} $corner]
@@ -52,7 +53,9 @@ proc set_max_transition {args} {
   uplevel 1 [list sdc_set_max_transition {*}$args]
 }
 set ::clock_tree_built 1
-read_sdc $sdc
+foreach file $sdc_files {
+  read_sdc $file
+}
 
 # Free scan_en for the arrivals in shift. OpenSTA passes no rising edge through a clock gate
 # whose SE is held at 1, which would leave every gated register without an arrival, and the
@@ -163,6 +166,43 @@ foreach {check kind} {max setup min hold} {
       }
     }
     puts [format "  %8.1f ps  %7s ps  %s" $slack $skew $endpoint]
+  }
+}
+
+# Setup and hold requirement at every timed register-file input: the Liberty's 50 ps with
+# the 10% derate
+foreach {check kind} {min hold max setup} {
+  set macro_pins {}
+  foreach macro [concat [macros_of fakeregfile_128x64] [macros_of fakeregfile_64x64]] {
+    lappend macro_pins {*}[get_pins -quiet -filter "direction == input" "[$macro getName]/*"]
+  }
+  set counts {}
+  set wrong 0
+  set worst_slack ""
+  set worst_pin ""
+  foreach path_end [find_timing_paths -path_delay $check -to $macro_pins -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    set margin [expr {[$path_end margin] * 1e12}]
+    dict incr counts [get_full_name [$pin instance]]
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {$worst_slack eq "" || $slack < $worst_slack} {
+      set worst_slack $slack
+      set worst_pin [get_full_name $pin]
+    }
+    if {abs($margin - $regfile_check_ps) > 0.01} {
+      incr wrong
+      if {$wrong <= 10} {
+        fail [format "register-file %s check at %s reads %.2f ps, not the derated %.2f ps" $kind \
+          [get_full_name $pin] $margin $regfile_check_ps]
+      }
+    }
+  }
+  set checked [tcl::mathop::+ 0 {*}[dict values $counts]]
+  puts [format "Register-file %s checks: %d pins of %d macros, %d not at %.1f ps, worst slack %s ps at %s" $kind \
+    $checked [dict size $counts] $wrong $regfile_check_ps \
+    [expr {$worst_slack eq "" ? "-" : [format %.2f $worst_slack]}] $worst_pin]
+  if {[dict size $counts] != 9} {
+    fail "register-file $kind checks found at [dict size $counts] macros, expected 9"
   }
 }
 

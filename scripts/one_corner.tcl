@@ -3,7 +3,8 @@
 
 proc read_one_corner {corner final_db spef mode} {
   global platform library_dir
-  foreach file [list $final_db $spef constraints/$mode.sdc] {
+  set sdc_files [list constraints/$mode.sdc constraints/regfile_checks.sdc]
+  foreach file [list $final_db $spef {*}$sdc_files] {
     if {![file exists $file]} {
       error "missing $file"
     }
@@ -21,5 +22,7 @@ proc read_one_corner {corner final_db spef mode} {
   read_db $final_db
   read_spef $spef
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  foreach file $sdc_files {
+    read_sdc $file
+  }
 }

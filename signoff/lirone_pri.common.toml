@@ -1,12 +1,15 @@
 # lirone_pri modes, macros and crossings, shared by both releases
 
+# The implementation flow of releases 1.0 to 1.2 reads each mode's SDC alone, so that make
+# rebuilds their layouts unchanged. Sign-off, the hand-off and the own checks add the
+# register-file check derate.
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/regfile_checks.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/regfile_checks.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"

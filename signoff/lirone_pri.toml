@@ -40,6 +40,15 @@ says = "leads its slice registers by"
 needs = ["build/flow/final/lirone_pri.odb", "build/flow/final/lirone_pri_fast.spef"]
 release = true
 
+# the clock check, with the register files' check derate left out of the constraints
+[[fault]]
+name = "clocks_underated_regfile"
+patch = "tests/cases/faults/regfile_checks_underated.patch"
+command = "CHECK_MODE=func CHECK_CORNER=fast openroad -no_init -exit scripts/check_clocks.tcl"
+says = "register-file hold check at"
+needs = ["build/flow/final/lirone_pri.odb", "build/flow/final/lirone_pri_fast.spef"]
+release = true
+
 # the utilization limit that flow/back.mk exports
 [[fault]]
 name = "vt_slvt_share"

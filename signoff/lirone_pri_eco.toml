@@ -56,6 +56,16 @@ says = "leads its slice registers by"
 needs = ["build/eco/final/lirone_pri.odb", "build/eco/final/lirone_pri_fast.spef"]
 release = true
 
+# the clock check, with the register files' check derate left out of the constraints. It runs
+# in the copy's own root, since the eco root links the project's constraints by absolute path.
+[[fault]]
+name = "eco_clocks_underated_regfile"
+patch = "tests/cases/faults/regfile_checks_underated.patch"
+command = "CHECK_MODE=func CHECK_CORNER=fast CHECK_DB=build/eco/final/lirone_pri.odb CHECK_SPEF=build/eco/final/lirone_pri_fast.spef openroad -no_init -exit scripts/check_clocks.tcl"
+says = "register-file hold check at"
+needs = ["build/eco/final/lirone_pri.odb", "build/eco/final/lirone_pri_fast.spef"]
+release = true
+
 # the utilization limit that flow/back.mk exports
 [[fault]]
 name = "eco_vt_slvt_share"
