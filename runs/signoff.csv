@@ -6,7 +6,7 @@ lirone_pri,core_area_um2,15213.6
 lirone_pri,die_area_um2,16692.6
 lirone_pri,excepted_endpoints,388
 lirone_pri,exceptions,22
-lirone_pri,hold_slack_ns,0.003617
+lirone_pri,hold_slack_ns,0.003239
 lirone_pri,max_delays_ns,5
 lirone_pri,multicycles,7
 lirone_pri,period_ns,1
