@@ -216,3 +216,12 @@ something is in this folder.
      - as 07b, 10a and 11a (final DEF files equal)
      - as 07b, 10a and 11a
      - r12_release.rst
+   * - 13a
+     - register-file checks with the 10 % derate: three final databases rebuilt (clone of e43690f), then ``make -j 3 release`` at 5cd8b7f; SIGNOFF PASS for all three releases
+     - +4.0
+     - 0
+     - +2.4 (release 1.0: +3.2)
+     - 0
+     - as 07b, 10a and 11a; 0 router markers in the spare routing
+     - as 07b, 10a and 11a
+     - r13_regfile_checks.rst

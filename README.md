@@ -18,14 +18,15 @@ strip east of bank A.
 
 Figures come from run 07b (`runs/r07_closure.rst`): `make signoff SIGNOFF_FLAGS=--record` in a clean checkout
 of commit `28391a0` with an empty `build/`, which rebuilt the block from synthesis to GDS, ran the project's
-checks and the whole sign-off run. Slack is given for the worse of the two modes, `func` and `shift`, at each
-corner: SS (0.63 V, 100 C), TT and FF.
+checks and the whole sign-off run, and from run 13a (`runs/r13_regfile_checks.rst`) for the register-file
+checks, which it signed off with the 10 % derate on setup and hold. Slack is given for the worse of the two
+modes, `func` and `shift`, at each corner: SS (0.63 V, 100 C), TT and FF.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Compute clock | 1.0 GHz | setup +4.0 ps at SS, +224.0 ps at TT, +288.2 ps at FF; TNS 0 | signoff slack |
 | Fabric clock | 250 MHz | met in both modes at every corner | signoff slack |
-| Hold | 8 ps uncertainty | +14.7 ps at SS, +7.9 ps at TT, +3.6 ps at FF; TNS 0 | signoff slack |
+| Hold | 8 ps uncertainty | +14.7 ps at SS, +7.9 ps at TT, +3.2 ps at FF (run 13a; +3.6 ps in run 07b without the register files' check derate); TNS 0 | signoff slack |
 | Throughput | 128 cycles a sweep of 512 bins | 128 (`bench_sweep_cycles`) | signoff bench, goals |
 | Write latency | at most 12 cycles | 9 (`bench_write_latency_cycles`) | signoff bench, goals |
 | Bit-exactness | against the reference model | 1,536 of 1,536 words of `tests/cases/golden` | `+test=golden` |
@@ -40,6 +41,7 @@ corner: SS (0.63 V, 100 C), TT and FF.
 | Routing | no overflow, no DRC | overflow 0, 0 router markers, 0 judged DRC markers | runs/r07, signoff drc |
 | Clock | skew at the port registers within 50 ps | 27.3 ps; clk insertion 407 ps at SS, register spread 51 ps | signoff clocks |
 | Register-file lead | at least 35 ps at FF | 46.1 to 57.8 ps at FF, 78.2 to 97.4 ps at SS | `scripts/check_clocks.tcl` |
+| Register-file checks | 10 % derate, 55 ps setup and hold | 55 ps at all 718 timed inputs in both modes at SS and FF; worst hold +3.2 ps at FF, worst setup +257.6 ps at SS (run 13a) | `scripts/check_clocks.tcl`, signoff slack |
 | Bank data nets | under 20 um, registers at their sites | 2,192 of 2,192 at their sites; 1,024 nets, longest 12.35 um | `scripts/check_slices.tcl` |
 | Scan | 16 chains | all 16 (6,168 flops) shift on the final netlist | `tests/scan` |
 
@@ -57,6 +59,19 @@ planted faults of the own checks, and the own checks pass on its database. `sign
 An earlier release run, from `c2d6085`, had compared run 08a's views on both sides, since `make
 eco-handoff` had not written the views again since run 08a; `d1cec65` mends that
 (`runs/r10_eco_route_check.rst`). See Release 1.1 below for what is open.
+
+**Register-file checks with the derate: SIGNOFF PASS for all three releases** (run 13a,
+`runs/r13_regfile_checks.rst`). The constraints had derated only the register files' delays, so every setup and
+hold check into a macro pin read the Liberty's 50 ps instead of the specification's 55 ps. Sign-off, the
+hand-off SDCs and the clock check now read `constraints/regfile_checks.sdc` after each mode's SDC, and the
+clock check fails unless every register-file check is 55 ps (it failed with the old constraints). In a clone
+of `e43690f` beside the locked limits, with an empty `build/` and HOME, the three final databases were rebuilt
+and, after a fast-forward to `5cd8b7f` that changed no stage input, `make -j 3 release` ended `SIGNOFF PASS
+lirone_pri: 30 passed`, `SIGNOFF PASS lirone_pri_eco: 31 passed` and `SIGNOFF PASS lirone_pri_spares: 31
+passed`, with every own check passing but release 1.2's coverage. The `--release` run of each configuration on the same databases passed too (31, 32 and 32 checks), with the new fault `clocks_underated_regfile` caught in each. Hold at FF is +3.2 ps in
+release 1.0 (+3.6 ps before, now at the model table's `waddr_in[3]`) and unchanged in releases 1.1 (+2.6 ps)
+and 1.2 (+2.4 ps). The flow that built the layouts read each mode's SDC without the check derate, so that make
+rebuilds them unchanged; its repair aimed at 50 ps on the register files' address and control pins.
 
 **Both releases from a clean checkout** (run 10b): `make release` in a clean clone with an empty `build/`
 rebuilt release 1.0 (`SIGNOFF PASS lirone_pri: 29 passed`, every figure equal to run 07b's), applied the ECO
@@ -148,6 +163,10 @@ Open:
   passed with 0 judged markers and brought the windows read to 104 of 174 (runs/r07); the other 70 were not
   read. Power and IR drop of the register files are estimates (4 mW each and their typical-only Liberty).
   The resolved SDCs in `handoff/` hold at SS only.
+- The implementation flow of all three releases reads each mode's SDC without `constraints/regfile_checks.sdc`,
+  so its hold repair aimed at 50 ps on the register files' address and control pins. The layouts meet the
+  derated checks in sign-off with 3.2 ps to spare at FF; a new implementation should read the file in its
+  stages as well.
 
 ## Release 1.1
 
@@ -289,8 +308,8 @@ vectors, the sign-off command's lock, design, bench, mutants and coverage checks
 beside them, lock, design, bench and mutants on release 1.1's patched copy, then the test of the ECO
 route's marker reader on good and broken reports (`make eco-markers-test`), the test of the DRC window count
 (`make drc-windows-test`), the four-state reset run, synthesis through placement, the early sign-off of the placed database, and the floorplan and scan check.
-On a clean checkout of `1a7e4e6` with an empty HOME it passed in 19 min 14 s, beside DRC-only draws,
-most of it placement and the mutants (`46fe169` took 16 min 17 s).
+On a clean checkout of `ea95098` with an empty HOME it passed in 20 min 44 s, beside run 13a's ECO routing,
+most of it placement and the mutants (`1a7e4e6` took 19 min 14 s).
 
 | Command | What it does |
 |---|---|
